@@ -122,3 +122,6 @@ check-floorplan-cases: $(PLACED_DEF)
 	  fi; \
 	  echo "$$case: refused"; grep '^FAIL' $$log | head -5; \
 	done
+
+# HAND-OFF VIEWS
+include flow/views.mk
