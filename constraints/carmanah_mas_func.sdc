@@ -93,6 +93,14 @@ set reset_synchronizers [get_cells {u_comp_rst_c.stage* u_comp_rst_f.stage* u_fa
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n frst_n}] -to $reset_synchronizers
 set_false_path -hold -from [get_ports {rst_n frst_n}] -to $reset_synchronizers
 
+# Each reset comes back to its own domain from the other one through a two-stage synchronizer. It is a level
+# that holds for many cycles, bounded like the other crossings.
+set reset_returns {u_comp_rst_f_sync.stage2_q* u_comp_rst_back.stage1_q* u_fab_rst_c_sync.stage2_q* u_fab_rst_back.stage1_q*}
+foreach {from to} $reset_returns {
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells $from] -to [get_cells $to]
+  set_false_path -hold -from [get_cells $from] -to [get_cells $to]
+}
+
 # Fill FIFO, fabric to compute
 # The Gray pointers change one bit a step, so a skew within one compute period keeps every synchronized
 # value one that the pointer held.

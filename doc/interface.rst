@@ -379,7 +379,9 @@ tile, words ``2h`` in bits 63 to 0 and ``2h + 1`` in bits 127 to 64.
 
 The fabric sends a packet only for a slot that it holds a credit for, with
 the epoch of its newest restart credit, and fills tiles in the order of
-their first use. A tile is usable from the cycle after its last word has
+their first use. ``fill_tready`` rises only in a cycle that follows one with
+``fill_tvalid`` high, as AXI4-Stream allows, so a packet that starts after a
+pause waits one cycle for its header to be taken. A tile is usable from the cycle after its last word has
 been written, and stays until it retires.
 
 Credits
@@ -401,11 +403,11 @@ Credits
 
 After either reset the block returns sixteen credits, slots 0 to 15 in
 order, the first with the restart bit set. The epoch bit toggles in the
-cycle in which the restart credit is sent (the first after ``frst_n`` is 1),
-and every credit carries the epoch in force. A restart tells the fabric that
+cycle in which the restart credit is sent, and every credit carries the
+epoch in force. A restart tells the fabric that
 every slot is free. The restart credit is sent straight from the fabric
 side and never waits in the credit FIFO, so a second reset cannot lose it.
-Two restarts are at least four ``fclk`` cycles apart, and the fabric must
+Two restarts are at least sixteen ``fclk`` cycles apart, and the fabric must
 present its packets with the new epoch within three cycles of a restart.
 
 Retirement
@@ -446,8 +448,13 @@ breaks in this order: stale epoch, valid slot, length.
 Resets
 ------
 
-Both resets are asserted asynchronously and released synchronously inside
-the block, through two-stage synchronizers, in each clock domain.
+Each reset is asserted asynchronously in its own clock domain and released
+there through a two-stage synchronizer. It reaches the other domain through
+two more flops of that domain's clock, so that it asserts there on a clock
+edge, two or three cycles later, and never in the middle of a cycle of logic
+that keeps running. A FIFO clears its write pointer only once the reset has
+also come back from the reading side's clock, when that side is already in
+reset and cannot take the cleared pointer for new words.
 
 .. list-table::
    :header-rows: 1
@@ -457,8 +464,12 @@ the block, through two-stage synchronizers, in each clock domain.
    * - ``rst_n`` low
      - The pipeline, command queue, output queue, configuration, coefficient
        tables and tile directory are cleared, and both asynchronous FIFOs are
-       emptied on both sides. ``cmd_ready``, ``out_valid``, ``fill_tready``
-       and ``crd_valid`` are low. Renders in flight are lost.
+       emptied on both sides. ``cmd_ready`` and ``out_valid`` are low at
+       once, ``fill_tready`` and ``crd_valid`` from the second or third
+       ``fclk`` edge after ``rst_n`` falls. A beat or a credit that passes in
+       those cycles counts: the beat belongs to a packet that the block
+       discards after the reset, and the credit is a real one (a restart
+       credit among them starts an epoch). Renders in flight are lost.
    * - ``rst_n`` released
      - If a fill packet was in progress (``frst_n`` did not fall), the block
        accepts and discards beats up to and including its ``fill_tlast``.
@@ -473,17 +484,20 @@ the block, through two-stage synchronizers, in each clock domain.
        compute pipeline, configuration and queued commands are kept: a
        render in progress stalls at its next missing tile.
    * - ``frst_n`` released
-     - The block sends the sixteen restart credits. Render numbering goes
-       on.
+     - The block sends the sixteen restart credits once the compute clock
+       has left the fabric reset too, about six cycles later. Render
+       numbering goes on.
 
 After a reset, ``fill_tready`` stays low until one ``fclk`` cycle after the
 restart credit (the first of the sixteen, with bit 7 set), except while the
 block discards beats after a compute reset as above, and the next beat that
 is accepted is taken as a header. Each reset must be held low for at least
-three cycles of the slower clock.
+sixteen cycles of the slower clock (20 ns), so that every pointer that a
+reset clears has crossed to the other clock before either side leaves the
+reset. Both resets must be low together once after power-up.
 ``cmd_ready`` rises no earlier than the first ``clk`` cycle after ``rst_n``
 has been released inside the block. No port accepts a transfer while the
-logic behind it is in reset.
+logic of its own clock domain behind it is in reset.
 
 Where requests meet
 -------------------
@@ -510,8 +524,9 @@ Where requests meet
        reset, headers presented before the restart are discarded with their
        packets, as in "Resets".
    * - Credit and reset
-     - Credits not yet sent when either reset falls are lost. The restart
-       credits replace them.
+     - Credits not yet sent when the reset reaches the fabric clock are lost
+       (at once for ``frst_n``, two or three ``fclk`` edges after ``rst_n``
+       falls). The restart credits replace them.
    * - Two slots holding one tile
      - The fabric must not do this. The lower slot number is read.
    * - Two render commands and ``out_ready`` low

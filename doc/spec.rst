@@ -205,9 +205,8 @@ A restart frees every slot and starts a new epoch. It follows either reset:
 The epoch toggles in the cycle in which the restart credit leaves, and the
 restart credit waits in no queue. A header that the fabric presented before
 it saw the restart (AXI4-Stream does not let it withdraw one) carries the old
-epoch and is discarded whole. Two restarts are at least four ``fclk`` cycles
-apart (reset asserted for one cycle, two synchronizer stages, the restart
-cycle). The fabric must act on a restart credit within three ``fclk`` cycles,
+epoch and is discarded whole. Two restarts are at least sixteen ``fclk``
+cycles apart, the shortest reset. The fabric must act on a restart credit within three ``fclk`` cycles,
 so it never holds two restarts unseen.
 
 The fabric may count a render as finished only when a credit shows it (a
@@ -370,6 +369,14 @@ Clocks, resets and test
 - Either reset empties both sides of both FIFOs. A fabric reset alone also
   invalidates every slot. Every ready and valid output is qualified by its
   domain's synchronized reset.
+- A reset reaches the other clock domain only through two plain flops of
+  that domain (``cm_sync`` after the ``cm_reset_sync`` of that clock), so it
+  asserts there on a clock edge and no register of a running domain sees it
+  change inside a cycle. Each domain also synchronizes the other's copy of
+  its own reset back. A FIFO's write pointer clears on that returned reset,
+  when the reading side is in reset already, and the restart waits for it.
+  Every reset must be held for sixteen cycles of ``fclk``, so that each
+  cleared pointer has crossed before either side leaves the reset.
 - Sixteen scan chains are stitched by clock domain and location after the
   first global placement and balanced within 5% (579 or 580 flops each in
   run r03). The fabric-domain flops fill chains 14 and 15 and the start of
@@ -382,7 +389,7 @@ Clocks, resets and test
 - In ``shift``, every port has 3.0 ns input or output delay against ``clk``
   and 0 ns on the hold side.
 - The only crossings are the two FIFOs' Gray pointers and their data words,
-  and the reset synchronizers. Each has a ``set_max_delay`` of at most
+  the reset synchronizers and the returned resets. Each has a ``set_max_delay`` of at most
   0.888 ns and a hold false path.
 
 The block is one level, so its sign-off timing is already flat.

@@ -32,13 +32,19 @@ module carmanah_mas #(
   // CLOCKS AND RESETS
   logic fclk_int;
   logic comp_rst_c_n;
+  logic comp_rst_f_async_n;
   logic comp_rst_f_n;
+  logic comp_rst_back_c_n;
   logic fab_rst_f_n;
+  logic fab_rst_c_async_n;
   logic fab_rst_c_n;
+  logic fab_rst_back_f_n;
   logic comp_rst_c;
   logic comp_rst_f;
+  logic comp_rst_back_c;
   logic fab_rst_f;
   logic fab_rst_c;
+  logic fab_rst_back_f;
 
   cm_clock_mux u_fclk_mux (
     .clk_func    (fclk),
@@ -58,7 +64,7 @@ module carmanah_mas #(
     .clk       (fclk_int),
     .rst_in_n  (rst_n),
     .test_mode (test_mode),
-    .rst_out_n (comp_rst_f_n)
+    .rst_out_n (comp_rst_f_async_n)
   );
 
   cm_reset_sync u_fab_rst_f (
@@ -72,13 +78,45 @@ module carmanah_mas #(
     .clk       (clk),
     .rst_in_n  (frst_n),
     .test_mode (test_mode),
-    .rst_out_n (fab_rst_c_n)
+    .rst_out_n (fab_rst_c_async_n)
+  );
+
+  // A reset reaches the other clock domain through two plain flops, so that
+  // it asserts there on a clock edge and never inside a cycle of logic that
+  // keeps running.
+  cm_sync u_comp_rst_f_sync (
+    .clk      (fclk_int),
+    .async_in (comp_rst_f_async_n),
+    .sync_out (comp_rst_f_n)
+  );
+
+  cm_sync u_fab_rst_c_sync (
+    .clk      (clk),
+    .async_in (fab_rst_c_async_n),
+    .sync_out (fab_rst_c_n)
+  );
+
+  // Each domain also sees its own reset come back from the other one. A FIFO
+  // clears its write pointer on that returned reset, when the reading side
+  // is already in reset and cannot take the cleared pointer for new words.
+  cm_sync u_comp_rst_back (
+    .clk      (clk),
+    .async_in (comp_rst_f_n),
+    .sync_out (comp_rst_back_c_n)
+  );
+
+  cm_sync u_fab_rst_back (
+    .clk      (fclk_int),
+    .async_in (fab_rst_c_n),
+    .sync_out (fab_rst_back_f_n)
   );
 
   assign comp_rst_c = ~comp_rst_c_n;
   assign comp_rst_f = ~comp_rst_f_n;
+  assign comp_rst_back_c = ~comp_rst_back_c_n;
   assign fab_rst_f = ~fab_rst_f_n;
   assign fab_rst_c = ~fab_rst_c_n;
+  assign fab_rst_back_f = ~fab_rst_back_f_n;
 
   // FRONT END
   logic        cmd_ready_q;
@@ -392,6 +430,7 @@ module carmanah_mas #(
     .fab_rst_c        (fab_rst_c),
     .comp_rst_f       (comp_rst_f),
     .fab_rst_f        (fab_rst_f),
+    .fab_rst_back_f   (fab_rst_back_f),
     .fill_tvalid      (fill_tvalid),
     .fill_tready      (fill_tready_q),
     .fill_tdata       (fill_tdata),
@@ -418,10 +457,11 @@ module carmanah_mas #(
   cm_credit u_credit (
     .clk             (clk),
     .fclk_int        (fclk_int),
-    .comp_rst_c      (comp_rst_c),
     .fab_rst_c       (fab_rst_c),
     .comp_rst_f      (comp_rst_f),
     .fab_rst_f       (fab_rst_f),
+    .comp_rst_back_c (comp_rst_back_c),
+    .fab_rst_back_f  (fab_rst_back_f),
     .credit_valid    (credit_valid),
     .credit_slot     (credit_slot),
     .credit_ready    (credit_ready),

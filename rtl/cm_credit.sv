@@ -2,10 +2,11 @@
 module cm_credit (
   input  logic       clk,
   input  logic       fclk_int,
-  input  logic       comp_rst_c,
   input  logic       fab_rst_c,
   input  logic       comp_rst_f,
   input  logic       fab_rst_f,
+  input  logic       comp_rst_back_c,
+  input  logic       fab_rst_back_f,
 
   // Directory (compute clock)
   input  logic       credit_valid,
@@ -28,7 +29,6 @@ module cm_credit (
 
   // ==== COMPUTE CLOCK ====
 
-  logic       compute_reset;
   logic [4:0] write_pointer_q;
   logic [4:0] write_gray_q;
   logic [4:0] write_pointer_next;
@@ -37,7 +37,6 @@ module cm_credit (
   logic [3:0] fifo_q [16];
   logic       push;
 
-  assign compute_reset = comp_rst_c | fab_rst_c;
   assign write_pointer_next = write_pointer_q + 5'd1;
   // Compare a fresh Gray code of the pointer, not the Gray register: that register starts a
   // crossing bound, and an enable that reads it would keep its multiplexer instead of a clock gate.
@@ -52,8 +51,11 @@ module cm_credit (
     .sync_out (read_gray_compute)
   );
 
+  // The write pointer clears only once the fabric side is in reset too: on
+  // a fabric reset that reaches this clock, or on a compute reset that has
+  // come back from the fabric clock.
   always_ff @(posedge clk) begin
-    if (compute_reset) begin
+    if (fab_rst_c | comp_rst_back_c) begin
       write_pointer_q <= 5'd0;
       write_gray_q <= 5'd0;
     end else if (push) begin
@@ -86,7 +88,9 @@ module cm_credit (
   logic       send_slot;
   logic       first_restart;
 
-  assign fabric_reset = fab_rst_f | comp_rst_f;
+  // The restart waits for the fill FIFO's write pointer, which clears on a
+  // fabric reset only once that reset has come back from the compute clock.
+  assign fabric_reset = fab_rst_f | comp_rst_f | fab_rst_back_f;
   assign read_pointer_next = read_pointer_q + 5'd1;
   assign slot_waiting = read_gray_q != write_gray_fabric;
 

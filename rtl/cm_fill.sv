@@ -6,6 +6,7 @@ module cm_fill (
   input  logic         fab_rst_c,
   input  logic         comp_rst_f,
   input  logic         fab_rst_f,
+  input  logic         fab_rst_back_f,
 
   // Fill stream (fabric clock)
   input  logic         fill_tvalid,
@@ -59,7 +60,9 @@ module cm_fill (
   // PORT REGISTER
   // The fill inputs arrive late in the fabric cycle, so every beat is
   // registered before its contents are judged. The beat register loads
-  // whenever fill_tready is high, which keeps its enable on a flop.
+  // whenever fill_tready is high, which keeps its enable on a flop, and
+  // fill_tready rises only after a cycle with fill_tvalid high, so that the
+  // register is not clocked while the fabric is quiet.
   logic         ready_q;
   logic         accept;
   logic         in_valid_q;
@@ -149,24 +152,38 @@ module cm_fill (
   // of a packet in progress and then every packet presented at a packet
   // boundary. The restart credit goes in the first cycle in which
   // fill_tvalid is low at a boundary. After a fabric reset the fabric holds
-  // no packet, and the restart goes at once.
+  // no packet and no credit until the restart, so a compute reset in that
+  // time needs no drain. That also holds when both resets end together,
+  // since the compute reset reaches this clock two cycles later.
   logic drain_q;
   logic drain_end;
+  logic credited_q;                     // a restart credit was sent since the fabric reset
 
   assign drain_end = drain_q & boundary_q & ~fill_tvalid;
   assign restart_allowed = ~drain_q | (boundary_q & ~fill_tvalid);
 
   always_ff @(posedge fclk_int) begin
     if (fab_rst_f) begin
+      credited_q <= 1'b0;
+    end else if (restart_credit) begin
+      credited_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge fclk_int) begin
+    if (fab_rst_f) begin
       drain_q <= 1'b0;
     end else if (comp_rst_f) begin
-      drain_q <= 1'b1;
+      drain_q <= credited_q;
     end else if (drain_end) begin
       drain_q <= 1'b0;
     end
   end
 
   // FIFO WRITE SIDE
+  // The write pointer clears only once the compute side is in reset too:
+  // on a compute reset that reaches this clock, or on a fabric reset that
+  // has come back from the compute clock.
   logic [3:0]   write_pointer_q;
   logic [3:0]   write_gray_q;
   logic [3:0]   write_pointer_next;
@@ -179,7 +196,7 @@ module cm_fill (
   assign write_pointer_next = write_pointer_q + 4'd1;
 
   always_ff @(posedge fclk_int) begin
-    if (fabric_reset) begin
+    if (comp_rst_f | fab_rst_back_f) begin
       write_pointer_q <= 4'd0;
       write_gray_q <= 4'd0;
     end else if (push) begin
@@ -219,7 +236,7 @@ module cm_fill (
   assign ready_if_accept = held_after <= 5'd6;
   assign ready_if_idle = held_after <= 5'd7;
   assign ready_open = open_d & (accept ? ready_if_accept : ready_if_idle);
-  assign ready_d = drain_q ? ~drain_end : ready_open;
+  assign ready_d = drain_q ? ~drain_end : ready_open & fill_tvalid;
 
   always_ff @(posedge fclk_int) begin
     if (fab_rst_f) begin
@@ -227,7 +244,7 @@ module cm_fill (
       ready_q <= 1'b0;
     end else if (comp_rst_f) begin
       open_q <= 1'b0;
-      ready_q <= 1'b1;
+      ready_q <= credited_q;
     end else begin
       open_q <= open_d;
       ready_q <= ready_d;

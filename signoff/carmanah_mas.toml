@@ -66,6 +66,11 @@ from = ["u_fill.write_gray_q", "u_fill.read_gray_q", "u_credit.write_gray_q", "u
 reason = "Gray-coded FIFO pointers"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_comp_rst_f_sync.stage2_q", "u_fab_rst_c_sync.stage2_q"]
+reason = "each reset, synchronized into the other clock, comes back to its own clock through a second synchronizer"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_fill.fifo_q", "u_credit.fifo_q"]
 reason = "FIFO words, read only after the write pointer has passed its synchronizer"
