@@ -11,7 +11,9 @@ module carmanah_mas_tb;
   localparam int LATENCY_CYCLES = 17;
   localparam int LATENCY_BOUND = 19;
   localparam real DRIVE_DELAY = 0.05;
-  localparam real RESET_HOLD = 3.8;                // three cycles of fclk, the shortest pulse allowed
+  localparam real RESET_HOLD = 20.0;               // sixteen cycles of fclk, the shortest pulse allowed
+  localparam real PORT_DELAY = 0.1;                // output change allowed after its clock edge
+  localparam int SHOWN_READY_CYCLES = 200;
   localparam int RETIRE_WINDOW = 126;
   localparam real FCLK_HALF = 0.625;
   localparam logic [63:0] IGNORED_WORD = 64'h0a5c_3e11_7f00_0c4d;
@@ -120,8 +122,22 @@ module carmanah_mas_tb;
       clk_half = text.atoreal() / 2.0;
   end
 
-  always #(clk_half) clk = ~clk;
-  always #(FCLK_HALF) fclk = ~fclk;
+  real clk_rise_time = -1.0;
+  real fclk_rise_time = -1.0;
+
+  // Edge times are taken in the process that makes the edge, before any
+  // process that the edge wakes can run.
+  always #(clk_half) begin
+    clk = ~clk;
+    if (clk)
+      clk_rise_time = $realtime;
+  end
+
+  always #(FCLK_HALF) begin
+    fclk = ~fclk;
+    if (fclk)
+      fclk_rise_time = $realtime;
+  end
 
   always @(posedge clk) cycle <= cycle + 1;
   always @(posedge fclk) fcycle <= fcycle + 1;
@@ -146,6 +162,7 @@ module carmanah_mas_tb;
   int          render_tile [MAX_RENDERS][MAX_RENDER_TILES];
   bit          render_lost [MAX_RENDERS];
   bit          render_peak [MAX_RENDERS];
+  int          render_version [MAX_RENDERS];
   longint      render_first_cycle [MAX_RENDERS];
   longint      render_last_cycle [MAX_RENDERS];
   int          render_pixels;
@@ -248,6 +265,25 @@ module carmanah_mas_tb;
   real         model_scale;
   int          model_count;
 
+  // Frame rows of each vertical tap at the top and bottom edges, for each
+  // field parity: above line 0, line 0, line H-1 and below line H-1.
+  int          edge_rows [2][4][4];
+
+  function automatic void count_edge_rows(logic [31:0] y);
+    int row;
+    for (int k = 0; k < 4; k++) begin
+      row = ($signed(y) >>> 16) - 1 + k;
+      if (row < 0)
+        edge_rows[parity][k][0]++;
+      else if (row == 0)
+        edge_rows[parity][k][1]++;
+      if (row == pic_height - 1)
+        edge_rows[parity][k][2]++;
+      else if (row > pic_height - 1)
+        edge_rows[parity][k][3]++;
+    end
+  endfunction
+
   function automatic void model_render(int width, int height);
     int index;
     int count;
@@ -268,6 +304,7 @@ module carmanah_mas_tb;
     for (int n = 0; n < render_tile_count[index]; n++)
       render_tile[index][n] = tile_list[n];
     render_lost[index] = 1'b0;
+    render_version[index] = picture_version;
     render_first_cycle[index] = -1;
     render_last_cycle[index] = -1;
     render_pixels = width * height;
@@ -275,6 +312,7 @@ module carmanah_mas_tb;
     for (int n = 0; n < render_pixels; n++) begin
       x = pixel_x(n % render_width, n / render_width);
       y = pixel_y(n % render_width, n / render_width);
+      count_edge_rows(y);
       expect_word.push_back(output_word(x, y, n == render_pixels - 1));
       expect_render.push_back(index);
       expect_pixel.push_back((n / render_width) * 32 + n % render_width);
@@ -318,6 +356,7 @@ module carmanah_mas_tb;
         end
         5: reset_registers();
         6: invert_source();
+        7: picture_version = model_kind;
         default: ;
       endcase
       model_pending = 1'b0;
@@ -461,6 +500,7 @@ module carmanah_mas_tb;
     case (ready_mode)
       0: return 1'b1;
       1: return out_random[3:0] >= 4'd6;
+      3: return 1'b0;
       default: begin
         if (ready_low_left > 0) begin
           ready_low_left--;
@@ -572,6 +612,11 @@ module carmanah_mas_tb;
   int          stale_after_restart = 0;
   longint      stale_until = -1;
   int          window_edge_fills = 0;
+  int          field_waits = 0;                  // fills held back by the old field's slot
+  int          wait_render = -1;
+  int          wait_position = -1;
+  int          credit_shown = -1;                // latest render that a credit has shown finished
+  int          rst_low_edges = 0;                // fclk edges seen since rst_n fell
   int          fresh_edge_fills = 0;
 
   int          plan_render = 0;
@@ -587,6 +632,7 @@ module carmanah_mas_tb;
   int          packet_sequence;
   bit          packet_epoch;
   bit          packet_void;
+  int          packet_version;
   int          packets_started = 0;
   int          packets_finished = 0;
   int          bad_packets_sent = 0;
@@ -653,6 +699,15 @@ module carmanah_mas_tb;
     return -1;
   endfunction
 
+  function automatic int slots_in(int state);
+    int count;
+    count = 0;
+    for (int s = 0; s < TILE_SLOTS; s++)
+      if (slot_state[s] == state)
+        count++;
+    return count;
+  endfunction
+
   function automatic bit all_slots_free();
     for (int s = 0; s < TILE_SLOTS; s++)
       if (slot_state[s] != SLOT_FREE)
@@ -685,8 +740,16 @@ module carmanah_mas_tb;
         fabric_paused = 1'b1;
         return 1'b0;
       end
-      if (tile_held(tile))
+      // A tile of an earlier picture is filled again only once its old
+      // slot's credit is back, never into a second slot.
+      if (tile_held(tile)) begin
+        if (slots_in(SLOT_FREE) > 0 && (render != wait_render || plan_position != wait_position)) begin
+          field_waits++;
+          wait_render = render;
+          wait_position = plan_position;
+        end
         return 1'b0;
+      end
       limit = oldest_open() + RETIRE_WINDOW;
       if (render > limit)
         return 1'b0;
@@ -695,7 +758,7 @@ module carmanah_mas_tb;
         return 1'b0;
       retire = render;
       while (retire + 1 < render_total && retire + 1 <= limit && !render_lost[retire + 1] &&
-             render_uses(retire + 1, tile))
+             render_version[retire + 1] == render_version[render] && render_uses(retire + 1, tile))
         retire++;
       if (render == pause_render)
         pause_count++;
@@ -726,7 +789,15 @@ module carmanah_mas_tb;
     packet_sequence = sequence_number & 255;
     packet_epoch = packet_epoch_value;
     packet_void = discard_all;
+    packet_version = (kind == PACKET_FILL) ? render_version[retire] : picture_version;
     packets_started++;
+    for (int s = 0; s < TILE_SLOTS; s++)
+      if (s != slot && slot_state[s] == SLOT_HELD && slot_tile[s] == tile)
+        fail($sformatf("fabric: packet for tile %0d,%0d into slot %0d while slot %0d holds it",
+                       tile / 128, tile % 128, slot, s));
+    if (kind == PACKET_FILL && retire - oldest_open() > RETIRE_WINDOW)
+      fail($sformatf("fabric: fill of tile %0d,%0d with retire render %0d, %0d past the oldest open render %0d",
+                     tile / 128, tile % 128, retire, retire - oldest_open(), oldest_open()));
     note($sformatf("packet %0d kind %0d slot %0d tile %0d,%0d retire %0d sequence %0d epoch %0d%s", packets_started,
                    kind, slot, tile / 128, tile % 128, retire, packet_sequence, packet_epoch_value,
                    packet_void ? ", dropped" : ""));
@@ -769,6 +840,14 @@ module carmanah_mas_tb;
     return -1;
   endfunction
 
+  // Broken packets carry a tile that no slot holds, from (2,2) on.
+  function automatic int spare_tile();
+    for (int code = tile_code(2, 2); code < TILE_CODES; code++)
+      if (!tile_held(code))
+        return code;
+    return tile_code(2, 2);
+  endfunction
+
   function automatic bit start_injection(int kind, int wanted, int sequence_number);
     int slot;
     case (kind)
@@ -780,11 +859,11 @@ module carmanah_mas_tb;
       return 1'b0;
     case (kind)
       PACKET_STALE, PACKET_STALE_EARLY, PACKET_STALE_LATE:
-        start_packet(kind, slot, tile_code(2, 2), oldest_open(), oldest_open() - base_render, !epoch);
+        start_packet(kind, slot, spare_tile(), oldest_open(), oldest_open() - base_render, !epoch);
       PACKET_VALID_SLOT, PACKET_VALID_EARLY:
         start_packet(kind, slot, slot_tile[slot], slot_retire[slot], slot_retire[slot] - base_render, epoch);
       PACKET_PASSED: start_packet(kind, slot, tile_code(85, 127), -1, sequence_number, epoch);
-      default: start_packet(kind, slot, tile_code(2, 2), oldest_open(), oldest_open() - base_render, epoch);
+      default: start_packet(kind, slot, spare_tile(), oldest_open(), oldest_open() - base_render, epoch);
     endcase
     return 1'b1;
   endfunction
@@ -797,6 +876,7 @@ module carmanah_mas_tb;
     int field;
     int line;
     int value;
+    int version;
     data = '0;
     tx = packet_tile / 128;
     ty = packet_tile % 128;
@@ -813,12 +893,15 @@ module carmanah_mas_tb;
       return {4{32'h5eed_c0de}};
     field = d / 16;
     line = (d % 16) / 2;
+    version = picture_version;
+    picture_version = packet_version;
     for (int n = 0; n < 12; n++) begin
       value = sample(field, TILE_LINES * ty + line, TILE_WIDTH * tx + 12 * (d % 2) + n);
       if (packet_kind != PACKET_FILL && packet_kind != PACKET_PASSED)
         value = value ^ 'h3ff;
       data[64 * (n / 6) + 10 * (n % 6) +: 10] = 10'(value);
     end
+    picture_version = version;
     return data;
   endfunction
 
@@ -903,6 +986,8 @@ module carmanah_mas_tb;
       SLOT_HELD: begin
         if (!slot_written[slot])
           fail($sformatf("credit for slot %0d before its fill ended", slot));
+        if (slot_retire[slot] > credit_shown)
+          credit_shown = slot_retire[slot];
         if (slot_retire[slot] >= renders_accepted)
           fail($sformatf("credit for slot %0d, whose render %0d has not been accepted", slot, slot_retire[slot]));
         if (slot_retire[slot] >= shown_done)
@@ -927,6 +1012,7 @@ module carmanah_mas_tb;
     int           tile;
     int           retire;
     bit           waited;
+    bit           compute_held;
     valid_next = fill_tvalid;
     data_next = fill_tdata;
     last_next = fill_tlast;
@@ -936,7 +1022,13 @@ module carmanah_mas_tb;
     // The fabric sees a fabric reset and starts over. It does not see a
     // compute reset: it goes on with the credits it holds, and every packet
     // until the restart credit must be taken and dropped.
-    if (!rst_n || !frst_n) begin
+    // The block's fabric side sees rst_n through two flops of fclk, so on
+    // the first two edges after rst_n falls it may still send credits, the
+    // restart credit of an earlier reset among them, and take beats.
+    compute_held = !rst_n && rst_low_edges >= 2;
+    if (!rst_n && packet_active)
+      packet_void = 1'b1;
+    if (compute_held || !frst_n) begin
       if (fill_tready && fcycle >= 2)
         fail("fill_tready high while a reset is asserted");
       if (crd_valid && fcycle >= 2)
@@ -960,6 +1052,9 @@ module carmanah_mas_tb;
         drain_open = 1'b1;
         discard_all = 1'b1;
       end
+    end else if (!rst_n) begin
+      drain_open = 1'b1;
+      discard_all = 1'b1;
     end else if (fill_blocked && !drain_open && fill_tready)
       fail("fill_tready high before one fclk cycle after the restart credit");
 
@@ -970,7 +1065,7 @@ module carmanah_mas_tb;
       fabric_paused = 1'b0;
       header_waited = 1'b0;
     end else begin
-      if (crd_valid && rst_n)
+      if (crd_valid && !compute_held)
         take_credit(crd_data);
 
       waited = fill_tvalid && !fill_tready && !dut_in_packet;
@@ -1045,6 +1140,7 @@ module carmanah_mas_tb;
       end
       header_waited = waited;
     end
+    rst_low_edges = rst_n ? 0 : rst_low_edges + 1;
     #(DRIVE_DELAY);
     fill_tvalid = valid_next;
     fill_tdata = data_next;
@@ -1056,6 +1152,26 @@ module carmanah_mas_tb;
       fabric_quiet <= fabric_quiet + 1;
     else
       fabric_quiet <= 0;
+  end
+
+  // A credit leaves once the last pixel of its retire render has read the
+  // banks, so only words in the pipeline and the output queue are still owed
+  // for that render, and they leave in a bounded number of cycles with
+  // out_ready high. A tile retired too early shows here, not as a hang.
+  int          shown_cycles = 0;
+  int          shown_cycles_most = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n || renders_done > credit_shown)
+      shown_cycles <= 0;
+    else if (out_ready) begin
+      shown_cycles <= shown_cycles + 1;
+      if (shown_cycles + 1 > shown_cycles_most)
+        shown_cycles_most <= shown_cycles + 1;
+      if (shown_cycles + 1 == SHOWN_READY_CYCLES)
+        fail($sformatf("a credit showed render %0d finished, but render %0d was not delivered in %0d cycles of out_ready",
+                       credit_shown, renders_done, SHOWN_READY_CYCLES));
+    end
   end
 
   // WATCHDOG
@@ -1070,6 +1186,54 @@ module carmanah_mas_tb;
       $finish;
     end
   end
+
+  // RESET PINS
+  real rst_fall_time = -1.0;
+  real frst_fall_time = -1.0;
+
+  function automatic void set_rst(bit value);
+    if (value && !rst_n && $realtime - rst_fall_time < RESET_HOLD)
+      fail($sformatf("bench: rst_n held low for %0.3f ns, under %0.1f ns", $realtime - rst_fall_time, RESET_HOLD));
+    if (!value && rst_n)
+      rst_fall_time = $realtime;
+    rst_n = value;
+  endfunction
+
+  function automatic void set_frst(bit value);
+    if (value && !frst_n && $realtime - frst_fall_time < RESET_HOLD)
+      fail($sformatf("bench: frst_n held low for %0.3f ns, under %0.1f ns", $realtime - frst_fall_time, RESET_HOLD));
+    if (!value && frst_n)
+      frst_fall_time = $realtime;
+    frst_n = value;
+  endfunction
+
+  // PORT TIMING
+  // A reset reaches the other clock domain only through two flops of that
+  // domain, so every output moves just after a rising edge of its own
+  // clock. It may also fall at once with its own domain's reset. Resets
+  // are driven off both clock grids, which is what shows a path that
+  // misses the flops.
+  int          late_changes = 0;
+
+  function automatic void port_change(string name, logic value, bit fabric_side);
+    real since_edge;
+    real since_reset;
+    if (cycle < 3 || fcycle < 3 || $isunknown(value))
+      return;
+    since_edge = $realtime - (fabric_side ? fclk_rise_time : clk_rise_time);
+    since_reset = $realtime - (fabric_side ? frst_fall_time : rst_fall_time);
+    if (since_edge <= PORT_DELAY || (!value && since_reset <= PORT_DELAY))
+      return;
+    late_changes++;
+    if (late_changes <= 4)
+      fail($sformatf("%s %s %0.3f ns after the last rising edge of %s (rst_n %b, frst_n %b)", name,
+                     value ? "rose" : "fell", since_edge, fabric_side ? "fclk" : "clk", rst_n, frst_n));
+  endfunction
+
+  always @(fill_tready) port_change("fill_tready", fill_tready, 1'b1);
+  always @(crd_valid) port_change("crd_valid", crd_valid, 1'b1);
+  always @(cmd_ready) port_change("cmd_ready", cmd_ready, 1'b0);
+  always @(out_valid) port_change("out_valid", out_valid, 1'b0);
 
   // RESETS
   function automatic void lose_renders();
@@ -1095,14 +1259,15 @@ module carmanah_mas_tb;
   task automatic power_on();
     model_call(5);
     #0.1;
-    rst_n = 1'b0;
-    frst_n = 1'b0;
+    set_rst(1'b0);
+    set_frst(1'b0);
     restart_budget = 2;
     restart_base = 0;
     repeat (8) @(posedge clk);
+    #(RESET_HOLD);
     off_grid();
-    rst_n = 1'b1;
-    frst_n = 1'b1;
+    set_rst(1'b1);
+    set_frst(1'b1);
     while (restarts_seen == 0 || restart_next < TILE_SLOTS)
       @(posedge clk);
     repeat (200) @(posedge clk);
@@ -1123,16 +1288,17 @@ module carmanah_mas_tb;
 
   task automatic compute_reset_begin();
     off_grid();
-    rst_n = 1'b0;
+    set_rst(1'b0);
     note("rst_n falls");
     lose_renders();
     model_call(5);
-    restart_budget = 1;
+    // The restart of an earlier reset may still leave after this one falls.
+    restart_budget = awaiting_restart ? 2 : 1;
   endtask
 
   task automatic compute_reset_end();
     off_grid();
-    rst_n = 1'b1;
+    set_rst(1'b1);
     note("rst_n rises");
   endtask
 
@@ -1161,7 +1327,7 @@ module carmanah_mas_tb;
 
   task automatic fabric_reset(int hold_cycles);
     off_grid();
-    frst_n = 1'b0;
+    set_frst(1'b0);
     note("frst_n falls");
     restart_budget = 1;
     pause_render = -1;
@@ -1170,7 +1336,7 @@ module carmanah_mas_tb;
     #(RESET_HOLD);
     repeat (hold_cycles) @(posedge fclk);
     off_grid();
-    frst_n = 1'b1;
+    set_frst(1'b1);
     note("frst_n rises");
   endtask
 
@@ -1196,8 +1362,10 @@ module carmanah_mas_tb;
       fail("bench: injected packets not sent");
     if (expect_word.size() != 0)
       fail($sformatf("%0d words never delivered", expect_word.size()));
-    $display("checked %0d words over %0d renders, %0d fills, %0d bad packets, %0d restarts",
-             words_checked, render_total, packets_finished, bad_packets_sent, restarts_seen);
+    $display("checked %0d words over %0d renders, %0d fills, %0d bad packets, %0d restarts, %0d cycles",
+             words_checked, render_total, packets_finished, bad_packets_sent, restarts_seen, cycle);
+    $display("at most %0d ready cycles from a credit to the last word of its render, %0d output changes away from their clock edge",
+             shown_cycles_most, late_changes);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1334,7 +1502,7 @@ module carmanah_mas_tb;
     compute_reset_begin();
     repeat (3) @(posedge fclk);
     stop_at_beat = 0;
-    repeat (12) @(posedge clk);
+    #(RESET_HOLD);
     compute_reset_end();
     configure(256, 192, 0, 24, 2, 0);
     blocks_rotated(60.0, 10.0, 30.0, 1.0, 16, 3, 2);
@@ -1353,7 +1521,7 @@ module carmanah_mas_tb;
     compute_reset_begin();
     inject(PACKET_WAITING, 3, 0);
     fabric_stop = 1'b0;
-    repeat (12) @(posedge clk);
+    #(RESET_HOLD);
     if (!fill_tvalid)
       fail("bench: no header waiting through the reset");
     compute_reset_end();
@@ -1373,7 +1541,7 @@ module carmanah_mas_tb;
       @(posedge clk);
     earlier = restarts_seen;
     compute_reset_begin();
-    repeat (9) @(posedge clk);
+    #(RESET_HOLD);
     compute_reset_end();
     configure(256, 192, 0, 10, 3, 0);
     blocks_rotated(100.0, 30.0, -20.0, 1.0, 16, 3, 2);
@@ -1425,6 +1593,8 @@ module carmanah_mas_tb;
       wait_restart(earlier);
       wait_done();
     end
+
+    recovery_cases();
     finish_run();
   endtask
 
@@ -1493,11 +1663,30 @@ module carmanah_mas_tb;
     wait_restart(earlier);
     wait_done();
 
+    flight_rounds();
+
     // a fill whose retire sequence has passed, with the block idle
     inject(PACKET_PASSED, -1, render_total - 1 - base_render);
     inject(PACKET_PASSED, -1, render_total - 1 - base_render - 128);
     finish_run();
   endtask
+
+  function automatic void edge_report();
+    string names [4];
+    string missing;
+    names = '{"above line 0", "on line 0", "on line H-1", "below line H-1"};
+    missing = "";
+    for (int p = 0; p < 2; p++)
+      for (int k = 0; k < 4; k++) begin
+        $display("edge rows, parity %0d tap %0d: %0d above line 0, %0d on line 0, %0d on line H-1, %0d below line H-1",
+                 p, k, edge_rows[p][k][0], edge_rows[p][k][1], edge_rows[p][k][2], edge_rows[p][k][3]);
+        for (int b = 0; b < 4; b++)
+          if (edge_rows[p][k][b] == 0)
+            missing = {missing, $sformatf(" (parity %0d, tap %0d %s)", p, k, names[b])};
+      end
+    if (missing != "")
+      fail({"edges: no pixel at", missing});
+  endfunction
 
   task automatic test_edges();
     int size;
@@ -1523,6 +1712,15 @@ module carmanah_mas_tb;
     render(32, 32);
     seq_origin(150.0, 95.0);
     render(32, 32);
+
+    // both edges with field n on the odd lines
+    seq_field(1);
+    seq_map(0.0, 1.0);
+    seq_origin(-5.5, -3.25);
+    render(16, 8);
+    seq_origin(169.5, 115.25);
+    render(12, 8);
+    seq_field(0);
 
     // rows across words and tiles
     seq_motion(0, 0);
@@ -1579,6 +1777,7 @@ module carmanah_mas_tb;
       render(2, 8);
     end
     wait_done();
+    edge_report();
     finish_run();
   endtask
 
@@ -1663,10 +1862,256 @@ module carmanah_mas_tb;
     if (fresh_edge_fills == 0 || window_edge_fills < 2)
       fail($sformatf("bench: %0d fills 126 past the oldest open render, %0d of them after the restart",
                      window_edge_fills, fresh_edge_fills));
+    retire_limit_batches(256, 128);
     inject(PACKET_PASSED, -1, render_total - 1 - base_render);
     inject(PACKET_PASSED, -1, render_total - 100 - base_render);
     inject(PACKET_PASSED, -1, render_total - 1 - base_render - 128);
     finish_run();
+  endtask
+
+  // Render r is the last render of one picture and r + 1 the first of the
+  // next. r + 1 starts on the bank words that r read last, in tile (0,0),
+  // and the fabric fills the new (0,0) only once r's slot has come back,
+  // although it holds spare credits.
+  task automatic new_picture(int version);
+    model_kind = version;
+    model_call(7);
+  endtask
+
+  task automatic picture_changes();
+    int waits;
+    while (!all_slots_free() || packet_active)
+      @(posedge clk);
+    waits = field_waits;
+    pictures(96, 64, 1'b0, 1'b0);
+    configure(96, 64, 0, 20, 2, 0);
+
+    // same parity, back to back, r + 1 walking on into tile (1,0)
+    seq_map(0.0, 0.125);
+    seq_origin(4.5, 2.25);
+    render(8, 4);
+    seq_origin(12.25, 5.25);
+    render(8, 4);
+    new_picture(1);
+    seq_steps(2.0, 0.0, 0.0, 1.0);
+    seq_origin(13.125, 5.625);
+    render(8, 2);
+
+    // the picture corner, with the parity turned
+    seq_map(0.0, 0.25);
+    seq_origin(0.25, 0.5);
+    render(8, 4);
+    seq_field(1);
+    new_picture(2);
+    seq_origin(2.0, 1.25);
+    render(8, 4);
+
+    // last words across tiles (0,0) and (1,0), r + 1 walking left
+    seq_origin(20.5, 12.0);
+    render(8, 4);
+    new_picture(3);
+    seq_steps(-1.5, 0.0, 0.0, 0.5);
+    seq_origin(22.25, 12.75);
+    render(8, 2);
+
+    // random out_ready and the parity turned back
+    ready_mode = 1;
+    seq_map(0.0, 0.125);
+    seq_origin(6.0, 3.0);
+    render(8, 8);
+    seq_field(0);
+    new_picture(4);
+    seq_origin(6.875, 3.875);
+    render(8, 8);
+    wait_done();
+    ready_mode = 0;
+    if (field_waits - waits < 4)
+      fail($sformatf("bench: %0d fills waited for the old picture's slot with credits spare, expected 4", field_waits - waits));
+  endtask
+
+  // A batch of 127 renders on one tile takes one fill, with a retire
+  // sequence exactly 126 past the oldest open render.
+  task automatic batch_check(int sequence_number, int fills, int edges);
+    wait_done();
+    $display("batch from sequence %0d: %0d fills, %0d at 126 past the oldest open render",
+             sequence_number & 255, packets_started - fills, window_edge_fills - edges);
+    if (packets_started - fills != 1 || window_edge_fills - edges != 1)
+      fail($sformatf("bench: batch from sequence %0d took %0d fills, %0d of them at the limit, expected one",
+                     sequence_number & 255, packets_started - fills, window_edge_fills - edges));
+  endtask
+
+  task automatic batch_renders(real x, real y);
+    seq_map(0.0, 1.0);
+    seq_origin(x, y);
+    for (int n = 0; n <= RETIRE_WINDOW; n++)
+      render(4, 1);
+  endtask
+
+  // A later batch is pushed once a credit has shown every earlier render
+  // finished, so that the fabric's oldest open render is the batch's first.
+  task automatic retire_batch(real x, real y);
+    int fills;
+    int edges;
+    int oldest;
+    while (oldest_open() < render_total)
+      @(posedge clk);
+    fills = packets_started;
+    edges = window_edge_fills;
+    oldest = oldest_open() - base_render;
+    batch_renders(x, y);
+    batch_check(oldest, fills, edges);
+  endtask
+
+  task automatic retire_limit_batches(int width, int height);
+    int earlier;
+    int fills;
+    int edges;
+
+    // The batch is queued while rst_n is low, so the first fill after the
+    // restart already sees all 127 renders. The fabric holds its packets
+    // until the restart, which would only be dropped.
+    while (!all_slots_free() || packet_active)
+      @(posedge clk);
+    earlier = restarts_seen;
+    fabric_stop = 1'b1;
+    compute_reset_begin();
+    configure(width, height, 0, 24, 2, 0);
+    batch_renders(60.0, 40.0);
+    #(RESET_HOLD);
+    compute_reset_end();
+    wait_restart(earlier);
+    fills = packets_started;
+    edges = window_edge_fills;
+    fabric_stop = 1'b0;
+    batch_check(0, fills, edges);
+
+    // oldest open render 127, then 254 with the retire sequence wrapping
+    retire_batch(84.0, 40.0);
+    retire_batch(36.0, 40.0);
+  endtask
+
+  // Renders A and B accepted with out_ready low, then a fabric reset. A has
+  // read its last footprint in every round but the last, and its words
+  // wait in the pipeline and the output queue.
+  task automatic flight_rounds();
+    int first;
+    int earlier;
+    int shown;
+    bit shared;
+    seq_map(0.0, 1.0);
+    shown = 0;
+    for (int round = 0; round < 5; round++) begin
+      while (!all_slots_free() || packet_active)
+        @(posedge clk);
+      shared = (round == 2 || round == 3);
+      ready_mode = 3;
+      seq_origin((round == 1) ? 22.0 : 30.0, 20.0);
+      seq_render(4, 2, first);
+      if (shared)
+        seq_origin(40.0, 20.0);
+      else
+        seq_origin(80.0, 50.0);
+      render(8, 4);
+      if (round == 3) begin
+        pause_render = first + 1;
+        pause_fills = 0;
+        pause_count = 0;
+      end
+      while (renders_accepted < first + 2)
+        @(posedge clk);
+      case (round)
+        0, 1: begin
+          while (shown_done <= first)
+            @(posedge fclk);
+        end
+        2: begin
+          while (plan_render < first + 2 || packet_active)
+            @(posedge clk);
+          repeat (60) @(posedge clk);
+        end
+        3: begin
+          while (!fabric_paused)
+            @(posedge clk);
+          repeat (60) @(posedge clk);
+        end
+        default: repeat (4) @(posedge clk);
+      endcase
+      if (!out_valid && round < 4)
+        fail($sformatf("bench: round %0d has no word waiting at the fabric reset", round));
+      if (shown_done > first)
+        shown++;
+      earlier = restarts_seen;
+      fabric_reset(round);
+      wait_restart(earlier);
+      ready_mode = 0;
+      wait_done();
+    end
+    $display("render A shown finished before the fabric reset in %0d of 5 rounds", shown);
+    if (shown < 2)
+      fail($sformatf("bench: render A shown finished before the reset in %0d rounds, expected 2", shown));
+  endtask
+
+  // Compute resets with every slot valid and no credit at the fabric, and
+  // after beat 20 of a packet. Each port is used in the first cycle after
+  // the reset ends.
+  task automatic recovery_cases();
+    int earlier;
+    int finished;
+    while (!all_slots_free() || packet_active)
+      @(posedge clk);
+    configure(256, 192, 0, 24, 2, 0);
+
+    // one tile for each slot, the first render held by out_ready
+    ready_mode = 3;
+    seq_map(0.0, 0.125);
+    seq_origin(30.0, 40.0);
+    render(32, 32);
+    seq_map(0.0, 1.0);
+    for (int n = 1; n < TILE_SLOTS; n++) begin
+      seq_origin(24.0 * (3 + n % 5) + 12.0, 16.0 * (1 + 3 * (n / 5)) + 8.0);
+      render(2, 1);
+    end
+    while (!(slots_in(SLOT_HELD) == TILE_SLOTS && !packet_active && !fill_tvalid))
+      @(posedge clk);
+    for (int s = 0; s < TILE_SLOTS; s++)
+      if (!slot_written[s])
+        fail($sformatf("bench: slot %0d not filled before the reset", s));
+    repeat (100) @(posedge clk);
+    earlier = restarts_seen;
+    compute_reset_begin();
+    ready_mode = 0;
+    configure(256, 192, 1, 30, 2, 0);
+    seq_map(0.0, 1.0);
+    seq_origin(100.5, 60.25);
+    render(16, 8);
+    #(RESET_HOLD);
+    compute_reset_end();
+    inject(PACKET_WAITING, 7, 0);
+    wait_restart(earlier);
+    wait_done();
+
+    // rst_n falls after beat 20, the rest follows from the first cycle
+    while (!all_slots_free() || packet_active)
+      @(posedge clk);
+    stop_at_beat = 20;
+    seq_origin(60.5, 100.25);
+    render(16, 8);
+    while (!fabric_paused)
+      @(posedge clk);
+    earlier = restarts_seen;
+    finished = packets_finished;
+    compute_reset_begin();
+    configure(256, 192, 0, 24, 2, 0);
+    seq_map(0.0, 1.0);
+    seq_origin(60.5, 100.25);
+    render(16, 8);
+    #(RESET_HOLD);
+    compute_reset_end();
+    stop_at_beat = 0;
+    wait_restart(earlier);
+    if (packets_finished == finished)
+      fail("bench: the packet cut at beat 20 was not taken through fill_tlast before the restart");
+    wait_done();
   endtask
 
   function automatic void random_configuration_writes();
@@ -1750,6 +2195,8 @@ module carmanah_mas_tb;
       render(3, 1);
       wait_done();
     end
+
+    picture_changes();
     finish_run();
   endtask
 

@@ -32,6 +32,7 @@ package cm_ref_pkg;
 
   // SOURCE FIELDS
   logic [9:0]  source [3][SOURCE_LINES][SOURCE_WIDTH];
+  int          picture_version = 0;      // 0 is the source as made, others change every sample
 
   // TILE LIST OF THE LAST WALK
   int          tile_list [$];
@@ -67,6 +68,14 @@ package cm_ref_pkg;
     return low + int'(random32() % span);
   endfunction
 
+  function automatic int hash3(int a, int b, int c);
+    int unsigned h;
+    h = unsigned'(a) * 32'd73856093 ^ unsigned'(b) * 32'd19349663 ^ unsigned'(c) * 32'd83492791;
+    h = (h ^ (h >> 13)) * 32'd1274126177;
+    h = h ^ (h >> 16);
+    return int'(h & 32'h7fff_ffff);
+  endfunction
+
   function automatic int clamp(int value, int low, int high);
     if (value < low)
       return low;
@@ -75,10 +84,19 @@ package cm_ref_pkg;
     return value;
   endfunction
 
+  // A later picture is the source of version 0 under a mask whose bit 0
+  // alternates, so every sample changes from one version to the next. The
+  // mask is the same in all three fields, so a still region stays still.
+  function automatic int version_mask(int version, int line, int column);
+    if (version == 0)
+      return 0;
+    return (hash3(column, line, 40 + version) & 'h3fe) | (version & 1);
+  endfunction
+
   function automatic int sample(int field, int line, int column);
     if (line < 0 || line >= SOURCE_LINES || column < 0 || column >= SOURCE_WIDTH)
       return 'h2a5;
-    return int'(source[field][line][column]);
+    return int'(source[field][line][column]) ^ version_mask(picture_version, line, column);
   endfunction
 
   // CONFIGURATION
@@ -437,14 +455,6 @@ package cm_ref_pkg;
   int gen_stripe;
   int gen_edge_x;
 
-  function automatic int hash3(int a, int b, int c);
-    int unsigned h;
-    h = unsigned'(a) * 32'd73856093 ^ unsigned'(b) * 32'd19349663 ^ unsigned'(c) * 32'd83492791;
-    h = (h ^ (h >> 13)) * 32'd1274126177;
-    h = h ^ (h >> 16);
-    return int'(h & 32'h7fff_ffff);
-  endfunction
-
   function automatic int picture_value(int column, int line, int moment);
     int value;
     int box_left;
@@ -470,6 +480,7 @@ package cm_ref_pkg;
   function automatic void make_pictures(int width, int height, bit still, bit noisy);
     int lines;
     lines = height / 2;
+    picture_version = 0;
     gen_box_x = random_range(width / 8, width / 2);
     gen_box_y = random_range(height / 8, height / 2);
     gen_box_width = random_range(12, 40);
