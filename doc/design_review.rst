@@ -120,3 +120,87 @@ specification's verification plan.
        estimate. The sizing rule (``HTAPS`` set at the first synthesis to
        come nearest 50,000) and the measured count hold the planned size.
      - cell count in the specification and the runs table at every synthesis
+
+A second reading of the plan, again without running anything, gave the
+cases below. Each was worked through the specification and the RTL as they
+stood, and each got a directed test or an assertion that runs in every bench
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R12
+     - A magnified picture uses tile (0,0) in every block. If the fabric
+       fills the next field's (0,0) into a second slot while the last render
+       of the old field runs, both slots hit with one tag, and a render that
+       starts on the word the last one read can take the old field's samples
+       from the read windows.
+     - high
+     - The fabric must not hold one tile in two slots, so it fills the new
+       field's tile only once the old slot's credit has come back. The
+       windows already start empty at every render, since a render's first
+       pixel starts a row.
+     - config (two pictures in tile (0,0)), fabric-model assertion in every
+       run
+   * - R13
+     - ``frst_n`` alone falls just before a ``clk`` edge. The compute side's
+       copy of it, asserted asynchronously, reached the synchronous resets of
+       the slot valid bits and the FIFO in a domain that keeps running, so
+       some flops cleared a cycle apart or went metastable, and ``rst_n``
+       alone could drop ``fill_tready`` in the middle of an ``fclk`` cycle.
+     - high
+     - Each reset reaches the other domain through two plain flops of that
+       clock. A FIFO clears its write pointer only when the reset has come
+       back from the reading clock, and every reset lasts sixteen ``fclk``
+       cycles, so each cleared pointer crosses before either side leaves the
+       reset.
+     - port-timing assertion in every run (it failed in comp_reset, wrap and
+       random before the fix), crossing check in sign-off
+   * - R14
+     - After a restart the last finished render counts as 255. A retire
+       sequence of 127, which "at most 127 past the oldest unfinished
+       render" allowed, counts as passed, so the tile retires on arrival and
+       its render waits forever.
+     - high
+     - The fabric sets a retire sequence at most 126 past the oldest
+       unfinished render (found by the messages model as well).
+     - wrap (three batches of 127 renders, each on one fill), fabric-model
+       assertion in every run
+   * - R15
+     - Renders A and B are accepted with ``out_ready`` low, and ``frst_n``
+       alone is pulsed while A's last words wait in the pipeline. If the
+       block renumbered from the oldest unfinished render, block and fabric
+       would disagree on which render is 0, and no port shows the choice.
+     - high
+     - Render numbering goes on through a fabric reset. Only ``rst_n``
+       starts it again at 0.
+     - fab_reset (five rounds with renders in flight)
+   * - R16
+     - After ``rst_n`` alone with all sixteen slots full and no packet in
+       progress, a drain that waits for the next ``fill_tlast`` never ends,
+       since the fabric holds no credit. After beat 20 of a packet, a drain
+       that needs the rest of the packet deadlocks if ``fill_tready`` stays
+       low until the restart.
+     - high
+     - The block drains only a packet in progress and packets presented at
+       a boundary, with ``fill_tready`` high, and sends the restart in the
+       first cycle with ``fill_tvalid`` low at a boundary.
+     - comp_reset (all slots full, and a reset after beat 20)
+   * - R17
+     - At the top edge with field n on the odd lines, tap row -1 clamps to
+       line 0, a missing line, whose own upper neighbour clamps to 0 again.
+       A reading that clamps within the field would use line 1 instead, and
+       the two differ along the top and bottom rows.
+     - medium
+     - None in the design. The specification clamps frame rows to the
+       picture first and rebuilds a missing row from ``clampf`` lines of
+       field n, so the edge row of the frame repeats, and the reference model
+       and the RTL agree.
+     - edges (every tap above, on and below both edge lines at both
+       parities)

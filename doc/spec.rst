@@ -583,7 +583,13 @@ interface note. The self-checking testbench uses it as its scoreboard, models
 the sequencer and the fabric (fills in order of first use, credits, the
 retire window of 126, the tile bound), and is written from this note and the
 interface note by someone other than the RTL's author. Every run ends with
-the scoreboard empty and no assertion fired.
+the scoreboard empty and no assertion fired. In every run the fabric model
+asserts that it never fills a tile that another slot holds and never sets a
+retire sequence more than 126 past the oldest unfinished render, every reset
+lasts at least 20 ns, and each change of ``fill_tready`` and ``crd_valid``
+(``cmd_ready`` and ``out_valid``) must follow a rising edge of ``fclk``
+(``clk``) within 0.1 ns, or fall with its own domain's reset. A render whose
+credit has come back must be delivered within 200 cycles of ``out_ready``.
 
 .. list-table::
    :header-rows: 1
@@ -604,27 +610,38 @@ the scoreboard empty and no assertion fired.
    * - comp_reset
      - compute reset at beat 20 of a fill with ``fill_tvalid`` held, and again
        with a stale header waiting. Two compute resets in quick succession with
-       a header presented throughout. A render on the refilled tiles and a
-       command in the first cycle after each reset
+       a header presented throughout. A compute reset with all sixteen slots
+       valid and no credit at the fabric, which must bring sixteen credits
+       back. A render on the refilled tiles and a command, ``out_ready`` and a
+       header in the first cycle after each reset
    * - fab_reset
      - fabric reset in mid-render at sequences 100 and 200, including a render
        that finished with all its tiles kept. Numbering must carry on. A fill
-       and a command in the first cycle after
+       and a command in the first cycle after. Five rounds with renders A and
+       B accepted under ``out_ready`` low and a fabric reset while A's last
+       words wait in the pipeline
    * - edges
      - origins (0, 0) and (-5.5, -3.25), blocks past the right and bottom
-       edges, a 30 degree picture with corners outside, outside flag
+       edges, a 30 degree picture with corners outside, outside flag. Every
+       vertical tap lands above line 0, on line 0, on the last line and below
+       it, at both field parities
    * - peak
      - 0 degrees on warm tiles with ``out_ready`` high, one ``out_valid`` per
        cycle mid-row with and without a reserve stage, each bank reading each
        word once per row. Back-to-back renders where the second needs a tile
        that the first retires
    * - wrap
-     - more than 256 renders with fills prefetched across the wrap, one tile
-       with a retire sequence exactly 126 past the oldest unfinished render
+     - more than 256 renders with fills prefetched across the wrap. After a
+       compute reset, three batches of 127 renders on one tile, each taking
+       one fill with a retire sequence exactly 126 past the oldest unfinished
+       render (0 to 126, 127 to 253, 254 to 124)
    * - config
      - configuration packets between renders with pixels in flight, both
        field parities on a still picture walked down several field lines, a
-       new field filled under the same tile positions as the last
+       new field filled under the same tile positions as the last. Four pairs
+       of renders from two pictures in tile (0,0), the second starting on the
+       words that the first read last, its tile filled only once the first
+       one's slot has come back
    * - random seed 1, 2
      - random affine maps at reductions up to 1.40 and any angle, random fill
        timing and ``out_ready``, resets of either domain
