@@ -24,6 +24,9 @@ set notch_width 0.4                         ;# north-east notch, share of the bo
 set notch_height 0.5
 set core_margin 1.08                        ;# die edge to core, four rows
 set utilization_ceiling 0.66                ;# placed, after taps, repair and scan
+# The outline that 54% gave on the netlist of the RTL freeze, fixed since then. A later netlist is placed into
+# it and the floorplan reports its utilization; an empty list derives the outline from the netlist again.
+set frozen_die {200.88 125.55}              ;# width and height of the bounding box, um
 
 # MACROS
 # The field n-1 and n+1 banks (256 words) form the north row, flush with the core's north edge, and the field n
@@ -116,8 +119,13 @@ set sync_first_stage {*stage1_q*}
 
 # CLOCK TREE
 set clock_wire_layer M5                     ;# the platform's clock wires are 2.7 times as resistive
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The ungated part of the tree is most of the idle power, and every gated net gets a root buffer of its own, so
+# the tree is built from cells no larger than BUFx8. Sink clusters of 32 then halve the leaf buffers (369
+# against 784 in the trials of run r05), while the registers' clock slew stays near 50 ps at the slow corner,
+# within sign-off's 60 ps at the typical one; clusters of 64 reached 71 ps.
+set clock_root_buffer BUFx8_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_sink_cluster 32
 set clock_max_skew 40
 set bank_clock_pin clk
 set bank_clock_port clk

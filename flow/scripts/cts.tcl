@@ -21,7 +21,8 @@ foreach inst [$block getInsts] {
 }
 
 # TREES
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+  -sink_clustering_size $clock_sink_cluster
 
 # Each bank joins the ungated leaf of its clock's tree nearest to its clock pin: a leaf whose buffers lead back
 # to the clock port through tree buffers alone.

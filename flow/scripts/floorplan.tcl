@@ -37,8 +37,12 @@ set row_height 0.27
 proc snap {value step} {
   expr {round($value / $step) * $step}
 }
-set die_h [snap $height $row_height]
-set die_w [snap [expr {$r * $height}] [expr {2 * $site_width}]]
+if {[llength $frozen_die]} {
+  lassign $frozen_die die_w die_h
+} else {
+  set die_h [snap $height $row_height]
+  set die_w [snap [expr {$r * $height}] [expr {2 * $site_width}]]
+}
 set notch_x [snap [expr {(1.0 - $notch_width) * $die_w}] [expr {2 * $site_width}]]
 set notch_y [snap [expr {(1.0 - $notch_height) * $die_h}] $row_height]
 
@@ -53,7 +57,8 @@ set core_l_area [expr {($die_w - 2 * $m) * ($die_h - 2 * $m) - ($die_w - $notch_
 set report [open $build/floorplan/outline.txt w]
 puts $report [format "cell area, scan twins   %10.1f um2" $cell_area]
 puts $report [format "macro area              %10.1f um2" $macro_area]
-puts $report [format "die bounding box        %6.2f x %6.2f um" $die_w $die_h]
+puts $report [format "die bounding box        %6.2f x %6.2f um, %s" $die_w $die_h \
+  [expr {[llength $frozen_die] ? "frozen" : "derived"}]]
 puts $report [format "notch                   x > %.2f, y > %.2f um" $notch_x $notch_y]
 puts $report [format "core L area             %10.1f um2" $core_l_area]
 puts $report [format "utilization on the L    %10.1f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_l_area}]]
