@@ -423,18 +423,35 @@ utilization:
      - 4 x 361.2 + 4 x 702.2
      - 4,254 um²
    * - standard cells with scan
-     - synthesis at scan flop area (run r02)
-     - 6,436 um²
+     - synthesis of the frozen RTL at scan flop area (run r05b)
+     - 6,260 um²
    * - L core
-     - (6,436 + 4,254) / 0.54
-     - 19,819 um²
+     - (6,260 + 4,254) / 0.54, with the 1.08 um core margin
+     - 19,465 um²
    * - bounding box
-     - L core / 0.8, with the 1.08 um core margin
-     - 202.5 by 126.6 um
+     - 1.6 by 1, snapped to two sites and to rows
+     - 200.88 by 125.55 um, 25,220 um²
+   * - notch
+     - east 40% by north 50%
+     - x above 120.53 um, y above 62.64 um
+   * - die (the L)
+     - bounding box less the notch
+     - 20,166 um²
 
-The planning estimate of 7,500 um² of cells gives an L core of 21,770 um² and
-a box of 27,210 um², about 209 by 130 um. That figure is replaced by the
-first synthesis, and the outline is then fixed at RTL freeze.
+The planning estimate of 7,500 um² of cells gave an L core of 21,770 um²
+and a box of about 209 by 130 um, and the first synthesis (run r02) 19,819
+um² and 202.5 by 126.6 um.
+
+RTL freeze
+----------
+
+RTL freeze is declared at commit edbc37e: the RTL of that commit, with the
+synthesis settings of commit f3f2128 (up to 64 bits behind one clock gate).
+The outline above comes from that netlist and is fixed in the flow settings
+(``frozen_die``), so a later netlist is placed into it and the floorplan
+reports its utilization. The die area of 20,166 um² is a locked goal from
+here on, and a later RTL change needs a reason from a report, a review or a
+failing test.
 
 - The eight banks sit in the west arm (x below 0.6 of the width, y above
   about 0.45 of the height) in two rows. The 256x64 banks form the north row
