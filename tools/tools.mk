@@ -36,7 +36,7 @@ MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_R
 # Most bits behind one gate: the clock tree buffers behind it, so the ungated tree, most of the idle power, keeps
 # few sinks. 64 gave 243 gates against 389 at 32, with idle power 9.8% of full load against 11.8% and quarter load
-# 38.8% against 40.0% (runs r05 and r05b on the RTL of the freeze).
+# 38.8% against 40.0% (trials of run r05 on the RTL of the freeze).
 SYNTH_CLOCK_GATE_MAX_BITS := 64
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_* \
   ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
