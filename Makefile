@@ -73,12 +73,12 @@ early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(EARLY_INPUT) --out build/signoff-early
 
 # FULL SIGN-OFF
-# From a clean checkout: every stage to the GDS, then the sign-off command and the own checks on the final
-# layout. Both run even when the other fails; the target fails if either does. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# From a clean checkout: every stage to the GDS and the hand-off views, then the sign-off command and the own
+# checks on the final layout. Both run even when the other fails; the target fails if either does.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: $(FINAL_GDS) $(ROUTED_PICTURE)
+signoff: $(FINAL_GDS) $(ROUTED_PICTURE) views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(call stage_odb,final) || status=1; \

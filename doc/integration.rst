@@ -93,7 +93,38 @@ may invert. ``scan_en`` enables shift and the clock gates' test enables.
 Views
 -----
 
-The hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF and
-SDC) are built by make from a clean checkout. The banks have a typical
-Liberty view only, so timing through them is an estimate at the slow and
-fast corners.
+``make views`` builds the hand-off views from a clean checkout into
+``build/carmanah_mas/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - ``carmanah_mas.gds``
+     - the routed block. The eight banks are empty cells, since the kit's
+       memories have no drawn view: their layout is streamed in at the top.
+   * - ``carmanah_mas.lef``
+     - abstract: the bounding box, every layer blocked over it (the notch
+       too), pins open
+   * - ``carmanah_mas.v``, ``carmanah_mas_pg.v``
+     - netlist without supplies, taps and fill (for timing and simulation),
+       and with them (for LVS at the top)
+   * - ``carmanah_mas_{slow,typical,fast}.spef``
+     - parasitics. The kit has one set of extraction rules, so the three
+       differ only in their numbering.
+   * - ``carmanah_mas_{slow,typical,fast}.lib``
+     - timing models, each written in a session of its own from the
+       functional constraints without their driving cells
+   * - ``carmanah_mas_func.sdc``, ``carmanah_mas_shift.sdc``
+     - constraints of both modes
+
+The models carry no derates, so the top applies its own to the block. They
+leave out exceptions that run through or to internal points (the reset
+inputs' bound to the synchronizers becomes an ordinary recovery check). A
+top that reads several corners in one session must use propagated clocks,
+or the slow model's clock delays reach every corner. The banks have a
+typical Liberty view only, so timing through them is an estimate at the
+slow and fast corners. ``make views`` also reads the abstract and the three
+models back and checks that their ports agree with the netlist bit by bit
+and that each of seven arcs orders slow above typical above fast.
