@@ -449,8 +449,8 @@ RTL freeze is declared at commit edbc37e: the RTL of that commit, with the
 synthesis settings of commit f3f2128 (up to 64 bits behind one clock gate).
 The outline above comes from that netlist and is fixed in the flow settings
 (``frozen_die``), so a later netlist is placed into it and the floorplan
-reports its utilization. The die area of 20,166 um² is a locked goal from
-here on, and a later RTL change needs a reason from a report, a review or a
+reports its utilization. The die area (the bounding box of 25,220 um², as
+sign-off records it, and the L of 20,166 um²) is a locked goal from here on, and a later RTL change needs a reason from a report, a review or a
 failing test.
 
 - The eight banks sit in the west arm (x below 0.6 of the width, y above

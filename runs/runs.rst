@@ -59,6 +59,16 @@ Utilization is over the L-shaped core.
      - 0 router, 64 deck markers
      - 39,734 / 6,770 um2, 47.0% of rows
      - `r04_grid_and_gating.rst <r04_grid_and_gating.rst>`_
+   * - r05
+     - e1fb71f
+     - GDS, whole sign-off, recorded, SIGNOFF PASS
+     - +33.0 (sign-off)
+     - 0
+     - +11.9 (sign-off)
+     - 0
+     - 0 router, 0 deck markers
+     - 40,817 / 6,758 um2, 47.0% of rows
+     - `r05_reset_power_freeze.rst <r05_reset_power_freeze.rst>`_
 
 ``signoff.csv`` holds the figures that the sign-off command recorded on the
 last whole run (``make signoff SIGNOFF_FLAGS=--record``).
