@@ -47,3 +47,16 @@ $(VIEWS_ARCS): $(DESIGN_BUILD)/views_check/inputs.sha256
 
 .PHONY: views
 views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_LAYOUT) $(VIEWS_SPEFS) $(VIEWS_LIBS) $(VIEWS_SDCS) $(VIEWS_ARCS)
+
+# BAD CASE
+# The check must refuse models whose corners are out of order: the slow and fast models swapped.
+.PHONY: views-cases
+views-cases: $(VIEWS_LIBS) $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v
+	@case=$(DESIGN_BUILD)/views_cases/swapped; rm -rf $$case; mkdir -p $$case/views; \
+	cp $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_typical.lib $$case/views/; \
+	cp $(VIEWS_DIR)/$(TOP)_slow.lib $$case/views/$(TOP)_fast.lib; \
+	cp $(VIEWS_DIR)/$(TOP)_fast.lib $$case/views/$(TOP)_slow.lib; \
+	if $(FLOW_ENV) DESIGN_BUILD=$$case $(OPENROAD) -no_splash -exit $(FLOW_SCRIPTS)/views_check.tcl \
+	  > $$case/check.log 2>&1; then echo "views check: swapped corners accepted"; exit 1; fi; \
+	grep -q '^FAIL' $$case/views_check/arcs.txt || { echo "views check: no FAIL line"; tail -5 $$case/check.log; exit 1; }; \
+	echo "swapped corners: refused"; grep '^FAIL' $$case/views_check/arcs.txt
