@@ -58,11 +58,15 @@ Clocks and resets
 -----------------
 
 - ``clk`` (1.125 GHz) and ``fclk`` (800 MHz) are asynchronous. The only
-  paths between them are the Gray pointers and words of the two FIFOs and
-  the reset synchronizers, each bounded to 888 ps.
-- Both resets are asserted asynchronously, held at least three cycles of
-  the slower clock, and released synchronously inside the block. Either
-  one may be asserted alone (see the interface note for what each does).
+  paths between them are the Gray pointers and words of the two FIFOs,
+  the reset synchronizers and the resets returned from the other clock,
+  each bounded to 888 ps.
+- Both resets are asserted asynchronously, held at least sixteen cycles
+  of the slower clock (20 ns), and released synchronously inside the
+  block. Either one may be asserted alone (see the interface note for what
+  each does), and both must be low together once after power-up.
+  ``fill_tready`` and ``crd_valid`` fall two or three ``fclk`` edges after
+  ``rst_n`` does, and a beat or credit passed in between counts.
 - The port budgets count from the mean clock arrival at the block's
   registers: command 355 ps, output 400 ps, fill and credits 680 ps, with
   0 ps on the hold side, both ways on every interface.
@@ -72,7 +76,8 @@ Fabric obligations
 
 The frame-store fabric must keep the tile protocol of the interface note.
 In short, it fills a slot only with a credit for it, in order of first use,
-never sets a retire sequence more than 126 past the oldest unfinished
+never holds one tile in two slots (the next field's copy of a tile waits
+for the old slot's credit), never sets a retire sequence more than 126 past the oldest unfinished
 render, holds at most 16 tiles at once, presents packets with the new
 epoch within three ``fclk`` cycles of a restart credit, and counts a
 render as finished only once a credit shows it. The sequencer must keep
