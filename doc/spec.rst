@@ -563,7 +563,12 @@ from the testbench's idle, quarter and workload runs.
   multiplier stage.
 - Idle standard-cell power must be at most 15% of full load and quarter
   load at most 40%. With every stage gated, idle power is the clock trunk up
-  to the gates plus leakage.
+  to the gates plus leakage, so the trunk is kept small: up to 64 bits share
+  one clock gate (243 gates), and the tree is built from BUFx4 and BUFx8
+  with sink clusters of 32. Run r05 measured 9.6% and 38.6%.
+- ``fill_tready`` rises only after a cycle with ``fill_tvalid`` high, so the
+  129-bit fill beat register, whose enable stays on a flop, is not clocked
+  while the fabric is quiet.
 - Synthesis maps with RVT and LVT cells. SLVT cells are used only where a
   timing report shows the need, and stay at or below 28% of cells.
 
