@@ -179,7 +179,9 @@ Not checked, or weak
 --------------------
 
 - The sign-off's DRC runs its deck on 55 of the die's 273 windows a run.
-  The other windows were not checked in this run.
+  Two more draws on the same layout (``signoff run --only drc --seed 2``
+  and ``--seed 3``) passed as well, with 25,497 stock markers in the
+  second. Windows that none of the three drew were not checked.
 - The banks are black boxes in the GDS. Their own layout, with the pin
   squares 24 nm from their rails, is left to the top that streams it in.
 - The clock tree and clock gate trials ran on placement parasitics and on

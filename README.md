@@ -45,7 +45,9 @@ gating, scan and reset targets of the own checks.
 
 Open, or weak:
 - The sign-off's DRC runs its deck on 55 of the die's 273 windows in a
-  run; the others were not checked in run r05.
+  run. Two more draws of the same layout (`--seed 2` and `--seed 3`, DRC
+  alone) passed too; windows that none of the three drew were not
+  checked.
 - The banks are empty black boxes in the GDS, since the kit's memories
   have no drawn view. Their abstract holds M4 pin squares 24 nm from its
   own rails, under the deck's 40 nm: the top that streams their layout in
