@@ -651,7 +651,13 @@ credit has come back must be delivered within 200 cycles of ``out_ready``.
      - 0 degrees on warm tiles with ``out_ready`` high, one ``out_valid`` per
        cycle mid-row with and without a reserve stage, each bank reading each
        word once per row. Back-to-back renders where the second needs a tile
-       that the first retires
+       that the first retires. Runs of one-row renders at a step of six
+       samples, which read a new word in every bank of the footprint on
+       every cycle, on two rows that between them use all four field n
+       banks. The fill of the next render's tile is let go once a run is
+       under way. Its words take their banks after eight cycles of waiting,
+       so the fill ends inside the run and that render follows it at one
+       word per cycle
    * - wrap
      - more than 256 renders with fills prefetched across the wrap. After a
        compute reset, three batches of 127 renders on one tile, each taking

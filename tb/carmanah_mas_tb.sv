@@ -15,6 +15,7 @@ module carmanah_mas_tb;
   localparam real PORT_DELAY = 0.1;                // output change allowed after its clock edge
   localparam int SHOWN_READY_CYCLES = 200;
   localparam int RETIRE_WINDOW = 126;
+  localparam int LOADED_RENDERS = 46;              // renders that read every bank while one fill runs
   localparam real FCLK_HALF = 0.625;
   localparam logic [63:0] IGNORED_WORD = 64'h0a5c_3e11_7f00_0c4d;
 
@@ -1828,7 +1829,54 @@ module carmanah_mas_tb;
     seq_render(32, 4, first);
     render_peak[first] = 1'b1;
     wait_done();
+
+    fills_under_reads(20.0);
+    fills_under_reads(18.0);
     finish_run();
+  endtask
+
+  // A step of six samples from column 25 gives every pixel one new word in
+  // each of its three field n banks and in both motion banks. All renders
+  // are the same single row, so these five banks are read on every cycle.
+  // From frame line 20 the row reads field n lines 9 to 11, and from frame
+  // line 18 lines 8 to 10, so the two calls cover all four field n banks.
+  // The last render needs one more tile, tile (8,1), whose fill is held back
+  // until the renders before it are under way. Each of its words takes its
+  // bank after eight cycles of waiting, at the cost of one cycle, so the
+  // fill ends long before those renders do and the last render follows them
+  // at one word per cycle.
+  task automatic fills_under_reads(real frame_line);
+    int first;
+    int last;
+    int words;
+    longint span;
+    longint gap;
+    while (!all_slots_free() || packet_active)
+      @(posedge clk);
+    seq_steps(6.0, 0.0, 0.0, 1.0);
+    seq_origin(25.0, frame_line);
+    seq_render(28, 1, first);
+    for (int n = 1; n < LOADED_RENDERS; n++)
+      render(28, 1);
+    seq_render(32, 1, last);
+    render_peak[last] = 1'b1;
+    pause_render = last;
+    pause_fills = 0;
+    pause_count = 0;
+    while (render_total <= last || render_first_cycle[first + 1] < 0)
+      @(posedge clk);
+    if (!fabric_paused)
+      fail("bench: the fill for the last render was not held back");
+    pause_render = -1;
+    wait_done();
+    words = 28 * (last - first - 1);
+    span = render_last_cycle[last - 1] - render_first_cycle[first + 1] + 1;
+    gap = render_last_cycle[last] - render_last_cycle[last - 1];
+    $display("fills under reads: %0d words in %0d cycles with the fill running, then 32 words in %0d cycles",
+             words, span, gap);
+    if (gap > 32)
+      fail($sformatf("render %0d took %0d cycles for its 32 words after the render before it, so its tile came late",
+                     last, gap));
   endtask
 
   task automatic test_wrap();
