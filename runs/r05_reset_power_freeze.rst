@@ -191,6 +191,10 @@ Not checked, or weak
   clock edge, so a reset that falls within 0.1 ns after an edge would not
   show a missing flop. Near two close compute resets the bench allows two
   restarts, so an extra restart there would not be caught.
-- Mutants 13, 24, 101 and 106 survive, as in r04: the scan-mode bank
-  disable and the fill bank grouping have no port-visible effect in the
-  functional mode, and the bars are met.
+- Mutants 13, 24, 101 and 106 survived this run. After it, a section of
+  the peak run (fills under reads on every bank) caught 24, 101 and 106
+  (commit 763327a, in a sign-off run of the bench, coverage, mutants and
+  gate-level simulation alone). Mutant 13 holds one bank's test-mode
+  disable off: in functional mode the logic is the same, in test mode it
+  only turns unknown read data into real data, and after the reset that
+  must follow scan every slot is refilled before a pixel reads it.

@@ -52,9 +52,13 @@ Open, or weak:
   have no drawn view. Their abstract holds M4 pin squares 24 nm from its
   own rails, under the deck's 40 nm: the top that streams their layout in
   must judge that.
-- Mutants 13, 24, 101 and 106 survive (scan-mode bank disable, fill bank
-  grouping, urgent-fill blocking): no port-visible effect in the
-  functional mode; the bars are met.
+- Mutant 13 survives: it holds one bank's test-mode disable off, which
+  only changes unknown read data in test mode, and every slot is refilled
+  before it can be read after the reset that must follow scan. Mutants 24,
+  101 and 106, which survived run r05, are caught by the peak run's fills
+  under reads since commit 763327a (29 of 30 and 20 of 20 in a sign-off run
+  of the bench, coverage and mutants alone; gate-level simulation passed
+  too).
 - The bench's port-timing assertion allows 0.1 ns after a clock edge, and
   near two close compute resets it allows two restarts.
 - The timing models carry no derates and leave out exceptions that end
