@@ -85,3 +85,7 @@ min = 75.0
 [[goal]]
 figure = "bench_cmd_latency_cycles"   # FIGURE cmd_latency_cycles, command to output without conflicts or fill contention
 max = 19
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze by 54% starting utilization: 200.88 by 125.55 um bounding box
+max = 25221
