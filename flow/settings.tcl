@@ -27,6 +27,7 @@ set utilization_ceiling 0.66                ;# placed, after taps, repair and sc
 # The outline that 54% gave on the netlist of the RTL freeze, fixed since then. A later netlist is placed into
 # it and the floorplan reports its utilization; an empty list derives the outline from the netlist again.
 set frozen_die {200.88 125.55}              ;# width and height of the bounding box, um
+set frozen_notch {120.528 62.64}            ;# south-west corner of the north-east notch, um
 
 # MACROS
 # The field n-1 and n+1 banks (256 words) form the north row, flush with the core's north edge, and the field n

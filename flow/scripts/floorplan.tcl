@@ -39,12 +39,13 @@ proc snap {value step} {
 }
 if {[llength $frozen_die]} {
   lassign $frozen_die die_w die_h
+  lassign $frozen_notch notch_x notch_y
 } else {
   set die_h [snap $height $row_height]
   set die_w [snap [expr {$r * $height}] [expr {2 * $site_width}]]
+  set notch_x [snap [expr {(1.0 - $notch_width) * $die_w}] [expr {2 * $site_width}]]
+  set notch_y [snap [expr {(1.0 - $notch_height) * $die_h}] $row_height]
 }
-set notch_x [snap [expr {(1.0 - $notch_width) * $die_w}] [expr {2 * $site_width}]]
-set notch_y [snap [expr {(1.0 - $notch_height) * $die_h}] $row_height]
 
 set die_polygon [list 0 0 $die_w 0 $die_w $notch_y $notch_x $notch_y $notch_x $die_h 0 $die_h]
 set core_polygon [list $m $m [expr {$die_w - $m}] $m [expr {$die_w - $m}] [expr {$notch_y - $m}] \
