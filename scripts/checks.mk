@@ -107,3 +107,16 @@ checks-cases: $(CHECK_LAYOUT) $(SIM_MODELS)
 	  if [ $$status -ne 1 ]; then echo "$$case: exit $$status, must fail its check (exit 1)"; tail -3 $$log; exit 1; fi; \
 	  echo "$$case: refused"; tail -1 $$log | sed 's/^/  /'; \
 	done
+
+# POWER REPORT OF THE VIEWS
+# The handed-over power report: the final netlist with its typical SPEF, under the activity of the idle,
+# quarter and workload runs.
+VIEWS_POWER := $(VIEWS_DIR)/$(TOP)_power.txt
+$(eval $(call stage_inputs,views_power,$(VIEWS_DIR)/$(TOP).v $(FINAL_DEF) $(VIEWS_DIR)/$(TOP)_typical.spef \
+  $(SIM_MODELS) $(BENCH_FILES) $(FUNC_SDC) scripts/activity.sh scripts/power_report.sh scripts/power_ratio.tcl,\
+  $(PERIOD_NS)))
+$(VIEWS_POWER): $(DESIGN_BUILD)/views_power/inputs.sha256
+	@$(CHECK_ENV) scripts/power_report.sh $(DESIGN_BUILD)/views_power/run $(VIEWS_DIR)/$(TOP).v $(FINAL_DEF) \
+	  $(VIEWS_DIR)/$(TOP)_typical.spef $@
+
+views: $(VIEWS_POWER)

@@ -25,29 +25,12 @@ else
   netlist=$mode
   layout=${3:-}
   [ -f "$netlist" ] && [ -f "$layout" ] || cannot_run "no netlist $netlist or layout $layout"
-  for name in SIM_RUN SIM_LIST SIM_TOP SIM_NETLIST SIM_SAIF SIM_SAIF_SCOPE OPENROAD SIM_MODELS BENCH_FILES BENCH_TOP \
-    PERIOD_NS PLATFORM_DIR MACROS FUNC_SDC; do
+  for name in OPENROAD PLATFORM_DIR MACROS FUNC_SDC; do
     [ -n "${!name:-}" ] || cannot_run "$name not set"
   done
-  for file in $SIM_MODELS $BENCH_FILES $FUNC_SDC; do
-    [ -f "$file" ] || cannot_run "no file $file"
-  done
-  rm -f "$figures" "$out"/*.saif "$out"/*.power
-
-  # ACTIVITY
-  # The bench runs unchanged on the netlist; the simulator records the activity of the design's nets.
-  { printf '%s\n' $SIM_MODELS "$netlist" $BENCH_FILES; } > "$out"/files.f
-  for run in $runs; do
-    timeout 1800 $SIM_RUN $SIM_LIST "$out"/files.f $SIM_TOP "$BENCH_TOP" $SIM_NETLIST \
-      $SIM_SAIF "$out/$run.saif" $SIM_SAIF_SCOPE "$BENCH_TOP.dut" +test=$run +period_ns="$PERIOD_NS" \
-      > "$out/$run.sim.log" 2>&1 &
-  done
-  wait
-  for run in $runs; do
-    [ "$(grep '^BENCH' "$out/$run.sim.log" | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$out/$run.sim.log" \
-      || cannot_run "the $run run failed on the netlist, see $out/$run.sim.log"
-    [ -s "$out/$run.saif" ] || cannot_run "no activity from the $run run"
-  done
+  [ -f "$FUNC_SDC" ] || cannot_run "no file $FUNC_SDC"
+  rm -f "$figures" "$out"/*.power
+  "$script_dir"/activity.sh "$out" "$netlist" > "$out/activity.log" || cannot_run "$(tail -1 "$out/activity.log")"
 
   # POWER
   for run in $runs; do

@@ -18,10 +18,15 @@ foreach macro $::env(POWER_MACROS) {
 }
 
 # LAYOUT
+# Extracted parasitics where a SPEF is given, else estimates from the placement.
 read_def $::env(POWER_LAYOUT)
 read_sdc $::env(POWER_SDC)
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(POWER_SPEF)]} {
+  read_spef $::env(POWER_SPEF)
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # ACTIVITY
 # The simulator records nets, not the pins of cells, so read_saif annotates the ports alone; each net's
