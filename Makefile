@@ -78,7 +78,7 @@ early: $(EARLY_INPUT)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: $(FINAL_GDS) $(ROUTED_PICTURE) views views-cases
+signoff: $(FINAL_GDS) $(ROUTED_PICTURE) $(UNIT_PICTURE) views views-cases
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(call stage_odb,final) || status=1; \
