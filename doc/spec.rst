@@ -386,6 +386,15 @@ Clocks, resets and test
   flops is the only scan path cut in the functional constraints. Clock gates take ``scan_en`` on
   their test enable, and the banks' chip enables are held low in
   ``test_mode``.
+- In ``test_mode`` a bank is never written, and its read data is unknown in
+  every capture cycle, since the macro's output is undefined after a cycle
+  without chip enable. That data reaches 1,240 scan flops through logic
+  alone: the read windows (960) and the operand stage's line registers for
+  field n (120) and fields n-1 and n+1 (80 each). Each 256x64 bank reaches
+  200 of them and each 128x64 bank 240. A pattern generator must mask these
+  flops in every capture cycle. ``make views`` lists them, with the banks
+  that reach each, in ``carmanah_mas_capture_mask.txt`` (counts from the
+  final netlist of run r06).
 - In ``shift``, every port has 3.0 ns input or output delay against ``clk``
   and 0 ns on the hold side.
 - The only crossings are the two FIFOs' Gray pointers and their data words,
@@ -514,23 +523,25 @@ Power grid
      - 16 um pads on the M9 straps under a flip-chip bump grid, each rail's
        bumps 50 um apart
 
-The limit is 3% per rail. At the 0.63 V corner that is 18.9 mV, and we keep
-at least 0.5% (3.2 mV) for the standard cells, so the grid and the macros
-alone may take at most 2.5% (15.8 mV).
+The limit is 3% per rail of the 0.7 V typical supply, the corner at which
+sign-off computes power and drop, so 21.0 mV. We keep at least 0.5%
+(3.5 mV) for the standard cells, so the grid and the macros alone may take
+at most 2.5% (17.5 mV). The floorplan's own IR run uses the same supply.
 
 - Macro power is 4 x 3.5 + 4 x 2.5 = 24 mW. With the planning estimate the
   bank rows fill 125 x 71.5 = 8,940 um² of the west arm, which gives about
   2.7 W/mm².
 - One bump per rail serves 50 x 50 = 2,500 um², so each carries about
-  2.7 W/mm² x 2,500 um² / 0.63 V = 10.7 mA over the banks.
+  2.7 W/mm² x 2,500 um² / 0.7 V = 9.6 mA over the banks.
 - A pad of radius 8 um feeding a uniformly loaded cell of equal area (radius
   28 um) through a mesh of effective sheet resistance R drops about
   I R / (2 pi) x (ln(28 / 8) - 0.46) = 0.127 I R. Holding that to 1.5% of the
-  rail (9.5 mV, the rest of the 2.5% going to the vias and M5 straps down to
-  the macros) needs R at most 7 ohm per square.
+  rail (10.5 mV, the rest of the 2.5% going to the vias and M5 straps down
+  to the macros) needs R at most 8.6 ohm per square.
 - With the kit's M7 figure scaled to M8 and M9 (about 0.4 ohm per square,
   the kit gives no figure for these layers, so this is an estimate), each
-  layer needs a strap width of at least 1/17 of its pitch over the banks.
+  layer needs a strap width of at least 1/21 of its pitch over the banks.
+  The 2.0 um straps on a 6 um pitch are a third of it.
 
 The widths and pitches are set from an IR run on the floorplan, which must
 show at most 2.5%. The first grid was sized with the macro power alone
