@@ -87,3 +87,16 @@ reason = "scan flops and chains are inserted after the floorplan"
 what = "unread_input"
 names = ["cmd_data[40]", "cmd_data[41]", "cmd_data[42]", "cmd_data[43]", "cmd_data[44]", "cmd_data[45]", "cmd_data[46]", "cmd_data[47]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]"]
 reason = "command bits that no packet format uses; the decoder ignores them as the interface note says"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/carmanah_mas/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/carmanah_mas/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.def"
+built = "build/carmanah_mas/views/*.def"
