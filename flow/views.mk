@@ -112,3 +112,16 @@ $(UNIT_PICTURE): $(FINAL_DEF) $(VIEWS_DIR)/$(TOP).v $(FLOW_SCRIPTS)/unit_picture
 
 .PHONY: unit-picture
 unit-picture: $(UNIT_PICTURE)
+
+# WORST PATHS
+# The worst setup and hold path of each clock and each interface's port slacks, by mode and corner, on the
+# views' SPEF, for the run records.
+PATHS_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(DESIGN_BUILD)/paths/$(mode)_$(corner).txt))
+$(DESIGN_BUILD)/paths/%.txt: $(call stage_odb,final) $(VIEWS_SPEFS) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SCRIPTS)/paths.tcl
+	@mkdir -p $(@D)
+	$(FLOW_ENV) PATHS_MODE=$(firstword $(subst _, ,$*)) PATHS_CORNER=$(lastword $(subst _, ,$*)) \
+	  $(PNR) $(FLOW_SCRIPTS)/paths.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
+.PHONY: paths
+paths: $(PATHS_REPORTS)
+	@cat $^
