@@ -163,6 +163,7 @@ module carmanah_mas_tb;
   int          render_tile [MAX_RENDERS][MAX_RENDER_TILES];
   bit          render_lost [MAX_RENDERS];
   bit          render_peak [MAX_RENDERS];
+  bit          render_blind [MAX_RENDERS];        // rendered in test mode: words kept, not checked
   int          render_version [MAX_RENDERS];
   longint      render_first_cycle [MAX_RENDERS];
   longint      render_last_cycle [MAX_RENDERS];
@@ -175,6 +176,7 @@ module carmanah_mas_tb;
   logic [31:0] expect_x [$];
   logic [31:0] expect_y [$];
   int          words_checked = 0;
+  logic [15:0] blind_word [$];
 
   logic [63:0] model_queue [$];
   int          renders_pushed = 0;
@@ -527,7 +529,9 @@ module carmanah_mas_tb;
     want = expect_word.pop_front();
     render = expect_render.pop_front();
     pixel = expect_pixel.pop_front();
-    if (word !== want)
+    if (render_blind[render])
+      blind_word.push_back(word);
+    else if (word !== want)
       fail($sformatf("render %0d pixel (%0d, %0d) at x %h y %h: expected sample %0d k %0d last %0d outside %0d, got sample %0d k %0d last %0d outside %0d",
                      render, pixel % 32, pixel / 32, expect_x[0], expect_y[0],
                      want[9:0], want[13:10], want[14], want[15],
@@ -651,6 +655,7 @@ module carmanah_mas_tb;
   int          inject_slot [$];
   int          inject_sequence [$];
   int          await_slot = -1;
+  int          retire_hold = -1;                 // fills keep their tiles at least to this render
   longint      await_deadline = 0;
   int unsigned fabric_random = 32'h0001_9e2b;
 
@@ -761,6 +766,8 @@ module carmanah_mas_tb;
       while (retire + 1 < render_total && retire + 1 <= limit && !render_lost[retire + 1] &&
              render_version[retire + 1] == render_version[render] && render_uses(retire + 1, tile))
         retire++;
+      if (retire < retire_hold && retire_hold <= limit)
+        retire = retire_hold;
       if (render == pause_render)
         pause_count++;
       if (retire == limit) begin
@@ -2162,6 +2169,113 @@ module carmanah_mas_tb;
     wait_done();
   endtask
 
+  // TEST MODE
+  // test_mode switches only with both clocks low, so that the clock
+  // multiplexer of the fabric domain makes no edge of its own, and off the
+  // fclk grid.
+  task automatic switch_test_mode(bit value);
+    longint now;
+    forever begin
+      @(negedge clk);
+      #0.101;
+      now = longint'($realtime * 1000.0);
+      if (!clk && !fclk && now % 625 != 0)
+        break;
+    end
+    test_mode = value;
+    note($sformatf("test_mode %0d", value));
+  endtask
+
+  // In test mode the fabric domain runs on clk. The fabric sends nothing,
+  // and no tile retires, so no credit is due.
+  always @(posedge clk) begin
+    if (test_mode && crd_valid !== 1'b0)
+      fail($sformatf("crd_valid %b with test_mode high", crd_valid));
+  end
+
+  // test_mode disables the banks, so a render in test mode reads no tile
+  // data. Two blocks a whole number of tiles apart, at the same phases,
+  // read the same banks at the same word offsets but different tiles: they
+  // are rendered and checked in the functional mode, then rendered again
+  // in test mode, with their tiles still resident, where their words must
+  // be equal. Both blocks lie inside the picture, and the motion threshold
+  // is above any sum, so that every missing row takes the temporal value of
+  // fields n-1 and n+1. The tiles are kept past both test mode renders, so
+  // that no credit is due in test mode, and both resets follow, as after
+  // power-up, before the functional mode goes on.
+  task automatic test_mode_renders();
+    int first;
+    int index;
+    int earlier;
+    int words;
+    int differ;
+    while (!all_slots_free() || packet_active)
+      @(posedge clk);
+    push_command(coefficient_word(1'b0, 16, catmull_rom_taps(16, 256)));
+    push_command(coefficient_word(1'b1, 16, catmull_rom_taps(16, 256)));
+    seq_motion(8191, 0);
+    seq_map(0.0, 1.0);
+    first = renders_pushed;
+    retire_hold = first + 4;
+    render_version[retire_hold] = picture_version;
+    for (int n = 0; n < 2; n++) begin
+      seq_origin(60.5 + 48.0 * n, 40.5 + 32.0 * n);
+      render(16, 8);
+    end
+    wait_done();
+    while (packet_active || fill_tvalid)
+      @(posedge clk);
+    retire_hold = -1;
+    fabric_stop = 1'b1;
+    if (slots_in(SLOT_HELD) != render_tile_count[first] + render_tile_count[first + 1])
+      fail($sformatf("bench: %0d slots held before test mode, expected %0d", slots_in(SLOT_HELD),
+                     render_tile_count[first] + render_tile_count[first + 1]));
+    repeat (40) @(posedge clk);
+
+    switch_test_mode(1'b1);
+    blind_word.delete();
+    for (int n = 0; n < 2; n++) begin
+      seq_origin(60.5 + 48.0 * n, 40.5 + 32.0 * n);
+      seq_render(16, 8, index);
+      render_blind[index] = 1'b1;
+    end
+    wait_done();
+    repeat (40) @(posedge clk);
+    words = blind_word.size() / 2;
+    if (blind_word.size() != 2 * 16 * 8)
+      fail($sformatf("test mode: %0d words from two renders of 16 by 8", blind_word.size()));
+    differ = 0;
+    for (int n = 0; n < words; n++)
+      if (blind_word[n] !== blind_word[words + n]) begin
+        differ++;
+        if (differ <= 3)
+          fail($sformatf("test mode: pixel (%0d, %0d) gave %h and %h over different tiles, so a bank was read",
+                         n % 16, n / 16, blind_word[n], blind_word[words + n]));
+      end
+    $display("test mode: %0d of %0d words differ between the two blocks", differ, words);
+    switch_test_mode(1'b0);
+
+    // both resets together, as after power-up
+    earlier = restarts_seen;
+    off_grid();
+    set_rst(1'b0);
+    set_frst(1'b0);
+    note("rst_n and frst_n fall after test mode");
+    lose_renders();
+    model_call(5);
+    restart_budget = 2;
+    fabric_stop = 1'b0;
+    #(RESET_HOLD);
+    off_grid();
+    set_rst(1'b1);
+    set_frst(1'b1);
+    wait_restart(earlier);
+    repeat (200) @(posedge clk);
+    while (restart_next < TILE_SLOTS)
+      @(posedge clk);
+    restart_budget = 0;
+  endtask
+
   function automatic void random_configuration_writes();
     int choice;
     int count;
@@ -2244,6 +2358,7 @@ module carmanah_mas_tb;
       wait_done();
     end
 
+    test_mode_renders();
     picture_changes();
     finish_run();
   endtask
