@@ -125,6 +125,15 @@ The top module ``carmanah_mas`` has one parameter, ``HTAPS``, the number of
 horizontal filter taps (2 to 4). The chip uses ``HTAPS = 4`` (see the
 specification for the choice). The scan ports are present in the RTL, where
 ``scan_out`` is tied low; the chains are stitched in the layout.
+``test_mode`` changes only while the block is idle (no render in flight, no
+fill packet in progress and no credit due) and while ``clk`` and ``fclk``
+are both low. With ``test_mode`` high and ``scan_en`` low the block takes
+commands and delivers one word for every pixel as in the functional mode,
+but no bank is enabled, so no tile is read or written. The samples and
+blend factors of those words are undefined, and they do not depend on the
+tiles that the pixels address. No credit leaves unless a tile retires.
+After ``test_mode`` falls, both resets must be low together, as after
+power-up, before the block is used again.
 
 Both streams follow the valid/ready rule: a transfer happens on a rising edge
 where valid and ready are both high, and a source that raises valid keeps it
