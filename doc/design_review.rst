@@ -1,10 +1,10 @@
 Design review
 =============
 
-The design was reviewed before work on it began, against the requirements, by
-reviewers who had no part in it. Every finding below comes with a failing
-case, and the specification carries the fix. Bench runs are those of the
-specification's verification plan.
+Every finding below comes with a failing case, and the specification or the
+flow carries the fix. R1 to R17 come from reviews of the plan and of the
+protocol, R18 on from a reading of the landed layout, constraints and
+records. Bench runs are those of the specification's verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +204,50 @@ run.
        and the RTL agree.
      - edges (every tap above, on and below both edge lines at both
        parities)
+   * - R18
+     - Every layout picture was covered by the M5 and M8/M9 straps, so
+       neither the cells, the banks and their channels nor the data flow
+       could be seen, and the README's picture was 1.3 MB.
+     - low
+     - ``make unit-picture`` draws the placement without wires, 800 pixels
+       wide, with the cells coloured by unit, the banks, the signal pins
+       and the free notch.
+     - the pictures of run r06 and later
+   * - R19
+     - Mutant 13 (one 256x64 bank's test-mode disable held off) survived,
+       although the interface note says that ``test_mode`` disables the
+       banks.
+     - medium
+     - None in the design. The interface note now states what the block
+       does with ``test_mode`` high: words for every pixel that do not depend
+       on the tiles addressed. The config run renders two blocks over
+       different tiles at the same phases, first in the functional mode and
+       then in test mode, where their words must be equal, and catches the
+       mutant.
+     - config (test mode renders), mutants 30 of 30 and 20 of 20
+   * - R20
+     - In test mode the banks are disabled, so the registers that take bank
+       read data capture unknown values, and nothing told a pattern
+       generator which.
+     - medium
+     - None in the design. The specification's test section gives what
+       capture sees from the banks and the number of scan flops that take
+       it (1,240), and ``make views`` writes their names.
+     - ``carmanah_mas_capture_mask.txt`` among the views
+   * - R21
+     - The power grid section set the 3% drop limit at 0.63 V (18.9 mV),
+       while the flow's drop analysis and sign-off use the 0.7 V typical
+       supply.
+     - low
+     - The section now takes 0.7 V for the limit (21.0 mV) and derives the
+       margins from it once.
+     - sign-off ``ir``, the floorplan's drop run
+   * - R22
+     - The abstract blocked every layer over the whole bounding box, so the
+       chip could neither place the keyer's macros in the notch nor route
+       through it.
+     - high
+     - The abstract's obstructions cover the L only, and an outline DEF
+       gives the L polygon to the chip's overlap check.
+     - ``make views`` (the views check), ``make views-cases`` (the
+       bounding-box abstract refused)
