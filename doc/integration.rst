@@ -9,12 +9,20 @@ formats and reset behaviour are in the interface note.
 Outline and pins
 ----------------
 
-The block is an L: its bounding box is 1.6 wide by 1 high, and the
-north-east notch (the east 40% of the width by the north 50% of the height)
-is left free for the keyer's macros. The die is drawn as the L polygon,
-and every routing layer carries an obstruction over the notch as well.
-The outline follows from 54% starting utilization and is fixed at RTL
-freeze. The current figures are in the run records.
+The block is an L: its bounding box is 200.88 by 125.55 um, and the
+north-east notch (x above 120.528 um and y above 62.64 um, in block
+coordinates) is left free for the keyer's macros. The die is drawn as the L
+polygon, and inside the block every routing layer carries an obstruction
+over the notch, so the block's own router never enters it. The outline
+follows from 54% starting utilization and is fixed since RTL freeze.
+
+A LEF macro is a rectangle, and the kit's technology LEF has no overlap
+layer, so the abstract can only say where the block is through its
+obstructions. They cover the L on every layer from M1 to M9 and leave the
+notch open, so the chip can place macros and route there. The chip's
+overlap check must take the block's outline from
+``carmanah_mas_outline.def``, whose die area is the L polygon, and not
+from the abstract's size, which is the bounding box.
 
 .. list-table::
    :header-rows: 1
@@ -95,34 +103,64 @@ the functional mode ``scan_in[13..15]`` and ``scan_out[14..15]`` are timed
 against ``fclk``. ASAP7 scan flops have an inverting output, so a chain
 may invert. ``scan_en`` enables shift and the clock gates' test enables.
 
+With ``test_mode`` high the banks are never written, and their read data is
+unknown in every capture cycle. It reaches 1,240 scan flops (the read
+windows and the operand stage's line registers), which the pattern
+generator must mask in every capture cycle. ``carmanah_mas_capture_mask.txt``
+names them, with the banks that reach each. After scan test both resets
+must be low together before functional use, as the interface note says.
+
 Views
 -----
 
 ``make views`` builds the hand-off views from a clean checkout into
-``build/carmanah_mas/views``:
+``build/carmanah_mas/views``. The abstract, the outline and the timing
+models are also kept in ``views/`` (copied by ``make views-commit``), and
+sign-off checks that the flow rebuilds them unchanged.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Content
+     - Left out
    * - ``carmanah_mas.gds``
-     - the routed block. The eight banks are empty cells, since the kit's
-       memories have no drawn view: their layout is streamed in at the top.
+     - the routed block
+     - the banks' layout: the kit's memories have no drawn view, so the
+       eight banks are empty cells and their layout is streamed in at the
+       top
    * - ``carmanah_mas.lef``
-     - abstract: the bounding box, every layer blocked over it (the notch
-       too), pins open
+     - abstract: the bounding box as size, pins, obstructions over the L on
+       every layer, the notch free
+     - the L itself, which LEF cannot hold (see the outline)
+   * - ``carmanah_mas_outline.def``
+     - the die area as the L polygon, for the chip's overlap check
+     - everything else
    * - ``carmanah_mas.v``, ``carmanah_mas_pg.v``
-     - netlist without supplies, taps and fill (for timing and simulation),
-       and with them (for LVS at the top)
+     - netlist without supplies, taps and fill (for timing and
+       simulation), and with them (for LVS at the top)
+     - the banks' contents (black boxes)
    * - ``carmanah_mas_{slow,typical,fast}.spef``
      - parasitics. The kit has one set of extraction rules, so the three
        differ only in their numbering.
+     -
    * - ``carmanah_mas_{slow,typical,fast}.lib``
-     - timing models, each written in a session of its own from the
-       functional constraints without their driving cells
+     - functional timing models, each written in a session of its own from
+       the functional constraints without their driving cells
+     - derates, and exceptions that end inside the block
+   * - ``carmanah_mas_shift_{slow,fast}.lib``
+     - shift-mode timing models (``test_mode`` high, one clock ``clk``),
+       for the chip's scan paths into and out of the block
+     - as the functional models
    * - ``carmanah_mas_func.sdc``, ``carmanah_mas_shift.sdc``
      - constraints of both modes
+     -
+   * - ``carmanah_mas_power.txt``
+     - power at the typical corner for the idle, quarter and workload runs
+     - glitches; the banks' figures are estimates
+   * - ``carmanah_mas_capture_mask.txt``
+     - the scan flops that capture unknown bank data in test mode
+     -
 
 The models carry no derates, so the top applies its own to the block. They
 leave out exceptions that run through or to internal points (the reset
@@ -130,6 +168,73 @@ inputs' bound to the synchronizers becomes an ordinary recovery check). A
 top that reads several corners in one session must use propagated clocks,
 or the slow model's clock delays reach every corner. The banks have a
 typical Liberty view only, so timing through them is an estimate at the
-slow and fast corners. ``make views`` also reads the abstract and the three
-models back and checks that their ports agree with the netlist bit by bit
-and that each of seven arcs orders slow above typical above fast.
+slow and fast corners.
+
+``make views`` also reads the abstract and the five models back. The check
+fails when their ports differ from the netlist bit by bit, when an
+obstruction or a pin of the abstract reaches into the notch, when the
+obstructions or the outline differ from the frozen L, and when one of nine
+arcs is not ordered from the slow corner to the fast one. ``make
+views-cases`` shows it refusing swapped corners and the earlier abstract
+that blocked the whole bounding box.
+
+Power report
+------------
+
+``carmanah_mas_power.txt`` gives the power of the final netlist with its
+typical SPEF (TT, 0.7 V, 25 C) under the activity of the bench's idle,
+quarter-load and workload runs on that netlist. The figures below come
+from run r06 (see the run records), in mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Idle
+     - Quarter load
+     - Workload
+   * - clock network
+     - 1.209
+     - 1.950
+     - 3.442
+   * - registers
+     - 0.486
+     - 2.266
+     - 5.842
+   * - combinational logic
+     - 0.011
+     - 2.068
+     - 6.676
+   * - standard cells
+     - 1.706
+     - 6.282
+     - 15.959
+   * - banks (estimate)
+     - 25.244
+     - 25.268
+     - 25.287
+   * - total
+     - 26.949
+     - 31.550
+     - 41.246
+
+At full load the total splits into 33.17 mW internal, 7.03 mW switching
+and 1.05 mW leakage power; of the standard cells' 15.96 mW, 8.91 mW is
+internal, 7.03 mW switching and 0.018 mW leakage. Every pin of the netlist
+has activity in each run.
+
+The banks' share rests on the kit's typical-only models, which charge
+about 3.2 mW of internal power per bank at every clock edge whether the
+bank is enabled or not, so it does not follow the load. It is an estimate.
+
+Sign-off's own figure (``power_mw`` in ``runs/signoff.csv``) is higher,
+because its power check adds the bank power of the specification (3.5 mW
+per 256x64 bank and 2.5 mW per 128x64 bank, 24 mW in all, which the drop
+analysis also uses) to each bank on top of the models' own figure, and
+simulates its own workload run. In run r06 sign-off gave 65.54 mW: 15.90 mW of standard
+cells (clock network 3.35, registers 5.82, logic 6.74), within 0.4% of
+the report's 15.96 mW, and 49.63 mW of banks, which is the models' 25.63 mW
+plus the 24 mW added. The own power-ratio check reads 15.29 mW of standard
+cells at full load, 4% less, because it estimates wires from the placement
+instead of reading the SPEF; on the report's extracted figures the idle
+and quarter-load shares are 10.7% and 39.4% of full load.

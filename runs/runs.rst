@@ -70,5 +70,16 @@ Utilization is over the L-shaped core.
      - 40,817 / 6,758 um2, 47.0% of rows
      - `r05_reset_power_freeze.rst <r05_reset_power_freeze.rst>`_
 
+   * - r06
+     - 99cb31b
+     - clean checkout, GDS and views, whole sign-off, recorded, SIGNOFF PASS
+     - +33.0 (sign-off)
+     - 0
+     - +11.9 (sign-off)
+     - 0
+     - 0 router, 0 deck markers
+     - 40,817 / 6,758 um2, 47.0% of rows
+     - `r06_outline_views.rst <r06_outline_views.rst>`_
+
 ``signoff.csv`` holds the figures that the sign-off command recorded on the
 last whole run (``make signoff SIGNOFF_FLAGS=--record``).
