@@ -680,7 +680,9 @@ credit has come back must be delivered within 200 cycles of ``out_ready``.
        new field filled under the same tile positions as the last. Four pairs
        of renders from two pictures in tile (0,0), the second starting on the
        words that the first read last, its tile filled only once the first
-       one's slot has come back
+       one's slot has come back. Two blocks over different tiles at equal
+       phases, rendered again with ``test_mode`` high, where their words must
+       be equal and no credit may leave, then both resets
    * - random seed 1, 2
      - random affine maps at reductions up to 1.40 and any angle, random fill
        timing and ``out_ready``, resets of either domain
