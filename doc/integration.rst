@@ -184,7 +184,7 @@ Power report
 ``carmanah_mas_power.txt`` gives the power of the final netlist with its
 typical SPEF (TT, 0.7 V, 25 C) under the activity of the bench's idle,
 quarter-load and workload runs on that netlist. The figures below come
-from run r06 (see the run records), in mW.
+from run r06 at commit 99cb31b and equal those of the release run r07, in mW.
 
 .. list-table::
    :header-rows: 1

@@ -81,5 +81,16 @@ Utilization is over the L-shaped core.
      - 40,817 / 6,758 um2, 47.0% of rows
      - `r06_outline_views.rst <r06_outline_views.rst>`_
 
+   * - r07
+     - 898a6f8 (v1.0)
+     - release: clean checkout, GDS and views, whole sign-off with ``--release``, SIGNOFF PASS
+     - +33.0 (sign-off)
+     - 0
+     - +11.9 (sign-off)
+     - 0
+     - 0 router, 0 deck markers
+     - 40,817 / 6,758 um2, 47.0% of rows
+     - `r07_release.rst <r07_release.rst>`_
+
 ``signoff.csv`` holds the figures that the sign-off command recorded on the
 last whole run (``make signoff SIGNOFF_FLAGS=--record``).

@@ -7,7 +7,7 @@ three fields held in eight SRAM banks, rebuilds the missing lines with a
 motion-adaptive blend, and filters the result with a 32-phase polyphase
 kernel. It is hardened on ASAP7 at 1.125 GHz as one flat L-shaped block.
 
-![Placement by unit, run r06](runs/r06_units.png)
+![Placement by unit, release run r07](runs/r07_units.png)
 
 Cells by unit: command, address and coordinate blue; tile directory and
 scheduler orange; operand select green; motion and blend red; filters
@@ -15,32 +15,32 @@ purple; coefficients brown; output queue pink; fill and credit FIFOs olive;
 clock tree and resets dark grey. Banks grey, signal pins black, the free
 notch hatched. Drawn by `make unit-picture`.
 
-The block is **signed off**: the whole sign-off gave SIGNOFF PASS (28
-checks) on a clean checkout at commit 99cb31b (run r06), and every own check
-passed on the same layout. The figures below come from that run. The RTL is
-frozen at commit edbc37e, and the outline derived from its netlist is fixed
-in the flow settings and in the specification's limits. Release 1.0 is
-prepared at this commit; its release run (sign-off with `--release`) has
-not run yet.
+This is **release 1.0** (tag `v1.0`, commit 898a6f8). The release run r07
+built it from a clean checkout and gave SIGNOFF PASS with `--release` (30
+checks, nothing pending), and every own check passed on the same layout.
+The figures below come from that run, whose layout equals that of run r06
+(same DEF checksum). The RTL is frozen at commit edbc37e, and the outline
+derived from its netlist is fixed in the flow settings and in the
+specification's limits.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, at commit 898a6f8 |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | r06 |
-| Setup and hold, both modes, slow/typical/fast | positive | setup +33.0 ps (slow), hold +11.9 ps (fast) | r06 |
-| Sustained throughput, 30 degrees, fills running | at least 75% | 87.8% | bench `workload`, r06 |
-| Command to output | at most 19 cycles | 17 | bench `latency`, r06 |
-| Outline | die area at most 25,221 um² | 25,220 um² (200.88 by 125.55 um L, notch x > 120.528, y > 62.64 um) | r06 |
-| Static IR drop per rail | at most 3% of 0.7 V | 1.94% (13.6 mV) | r06 |
-| Idle standard-cell power | at most 15% of full load | 9.6% (1.47 of 15.29 mW) | own check, r06 |
-| Quarter-load standard-cell power | at most 40% of full load | 38.6% (5.91 mW) | own check, r06 |
-| Flops behind clock gates | at least 90% | 96.2% (8,932 of 9,283) | own check, r06 |
-| SLVT cells | at most 28% | 0.9% | own check, r06 |
-| Cells | ceiling 100,000 (plan about 50,000) | 33,690 synthesized, 40,817 routed | r06 |
-| Scan | 16 chains within 5% | 579 to 580 flops, shift passes on every chain | own check, r06 |
-| Unknown control outputs after reset | none | none of 5,587 samples | own check, r06 |
-| Coverage | 90% of lines and branches | 100% lines, 99.75% branches | r06 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 in r06; 30 of 30 and 20 of 20 since the test-mode renders (commit e13e122) | r06 |
-| Hand-off views | rebuilt unchanged | 7 of 7 equal to `views/` | r06 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks | r07 |
+| Setup and hold, both modes, slow/typical/fast | positive | setup +33.0 ps (slow), hold +11.9 ps (fast) | r07 |
+| Sustained throughput, 30 degrees, fills running | at least 75% | 87.8% | bench `workload`, r07 |
+| Command to output | at most 19 cycles | 17 | bench `latency`, r07 |
+| Outline | die area at most 25,221 um² | 25,220 um² (200.88 by 125.55 um L, notch x > 120.528, y > 62.64 um) | r07 |
+| Static IR drop per rail | at most 3% of 0.7 V | 1.94% (13.6 mV) | r07 |
+| Idle standard-cell power | at most 15% of full load | 9.6% (1.47 of 15.29 mW) | own check, r07 |
+| Quarter-load standard-cell power | at most 40% of full load | 38.6% (5.91 mW) | own check, r07 |
+| Flops behind clock gates | at least 90% | 96.2% (8,932 of 9,283) | own check, r07 |
+| SLVT cells | at most 28% | 0.9% | own check, r07 |
+| Cells | ceiling 100,000 (plan about 50,000) | 33,690 synthesized, 40,817 routed | r07 |
+| Scan | 16 chains within 5% | 579 to 580 flops, shift passes on every chain | own check, r07 |
+| Unknown control outputs after reset | none | none of 5,587 samples | own check, r07 |
+| Coverage | 90% of lines and branches | 100% lines, 99.75% branches | r07 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r07 |
+| Hand-off views | rebuilt unchanged | 7 of 7 equal to `views/` | r07 |
 
 ## Closed
 
