@@ -16,7 +16,7 @@ and its record check compared every figure with ``runs/signoff.csv``.
 
 Since run r06 the testbench gained the test-mode renders of the config run
 (commit e13e122), and the documents changed. The routed DEF has the same
-checksum as in runs r05 and r06, and so has the placement picture below.
+checksum as in run r06, and so has the placement picture below.
 
 .. image:: r07_units.png
    :width: 800
@@ -113,7 +113,11 @@ The power report equals that of run r06.
 Not checked, or weak
 --------------------
 
-- DRC ran on 55 of 273 windows.
+- DRC ran on 55 of 273 windows. After the release run, DRC alone ran six
+  more times on the same layout with ``--seed 4`` to ``--seed 9`` (each
+  ``signoff run ... --only drc --seed N`` into its own folder): each drew 55
+  windows and passed. The draws are random and may overlap, so some
+  windows may not have been drawn by any run.
 - The banks are black boxes in the GDS and have typical models only.
 - ``frozen`` is not applicable: the configuration freezes no earlier
   database, so sign-off does not compare this layout with an older one;

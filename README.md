@@ -55,7 +55,9 @@ four-state, power ratios, gating and SLVT shares) on one layout.
 ## Open, misses and weaknesses
 
 - The sign-off's DRC runs its deck on 55 of the die's 273 windows in a
-  run. Run r05 also passed two other draws (`--seed 2` and `--seed 3`);
+  run. On the layout of the release, DRC alone also passed six other
+  draws (`--seed 4` to `--seed 9`), as did two draws on the layout of run
+  r05 (`--seed 2` and `--seed 3`). The draws are random and may overlap, so
   windows that no run drew were not checked.
 - The banks are empty black boxes in the GDS, since the kit's memories
   have no drawn view. Their abstract holds M4 pin squares 24 nm from its
