@@ -163,7 +163,7 @@ opcode are accepted and ignored.
      - coefficient write
      - ``[56]`` axis (0 vertical, 1 horizontal), ``[52:48]`` phase, ``[10t+9:10t]`` coefficient of tap t, t = 0 to 3
 
-Registers (all reset to 0 by ``rst_n``):
+Registers (all reset to 0 by ``rst_n``, but ``CLIP``):
 
 .. list-table::
    :header-rows: 1
@@ -208,8 +208,16 @@ Registers (all reset to 0 by ``rst_n``):
      - ``MOTION``
      - 12:0, 19:16
      - motion threshold, motion shift
+   * - 0x09
+     - ``CLIP``
+     - 9:0, 25:16
+     - low and high limit of the output samples (release 1.1; resets to 0x03FF_0000, the full range)
 
 Writes to other addresses, and to bits outside these fields, are ignored.
+Release 1.0 has no ``CLIP`` register and ignores writes to 0x09. ``CLIP``
+holds its reset value as stored, 0 in the low and 1023 in the high limit, so
+a block that never writes ``CLIP`` delivers exactly the samples of release
+1.0.
 The source height must be even (``PICTURE[16]`` = 1) and at most 2048 frame
 lines. The width is at most 2048 samples. ``PICTURE`` resets to a picture of
 one line, so the output of a render before the first ``PICTURE`` write is
@@ -228,7 +236,8 @@ Commands take effect in their order on the stream.
   has issued its last pixel, because only the address walk reads them.
 - Every other register write and every coefficient write waits until every
   pixel of every earlier render has left the filters. It never changes a
-  pixel in flight.
+  pixel in flight. A ``CLIP`` write thus limits every pixel of the renders
+  behind it and none of the renders ahead of it.
 - A render starts as soon as the previous render has issued its last pixel
   and the configuration ahead of it has taken effect.
 
@@ -315,6 +324,20 @@ With ``CV[p][t]`` the vertical and ``CH[p][t]`` the horizontal coefficients:
 where ``clip`` limits to 0 to 1023. Products and sums are exact (no
 truncation before the shift), so each axis rounds half up once.
 
+Output range
+~~~~~~~~~~~~
+
+With ``low`` and ``high`` the two fields of ``CLIP``, the sample of the
+output word is
+
+    ``max(low, min(high, sample))``
+
+so with ``low`` above ``high`` every sample equals ``low``, and with both
+equal every sample equals that value. The chip keeps each stream in its
+legal video range this way, for example 64 to 940 for luma and 64 to 960
+for chroma, while a key stream keeps the full range. The limit leaves the
+blend factor and the flags of the word as they are.
+
 Output word
 ~~~~~~~~~~~
 
@@ -324,7 +347,7 @@ Output word
    * - Bits
      - Field
    * - 9:0
-     - sample
+     - sample, within the range of ``CLIP``
    * - 13:10
      - blend factor k, saturated at 15
    * - 14
@@ -472,7 +495,7 @@ reset and cannot take the cleared pointer for new words.
      - Effect
    * - ``rst_n`` low
      - The pipeline, command queue, output queue, configuration, coefficient
-       tables and tile directory are cleared, and both asynchronous FIFOs are
+       tables and tile directory are cleared (``CLIP`` to the full range), and both asynchronous FIFOs are
        emptied on both sides. ``cmd_ready`` and ``out_valid`` are low at
        once, ``fill_tready`` and ``crd_valid`` from the second or third
        ``fclk`` edge after ``rst_n`` falls. A beat or a credit that passes in
