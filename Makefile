@@ -18,7 +18,8 @@ SIGNOFF_JOBS ?= 6
 # STAGE INPUTS BY CONTENT
 # A stage is redone when the content of its inputs changes, not their dates. For a stage NAME,
 #   $(eval $(call stage_inputs,NAME,FILES,SETTINGS))
-# writes $(DESIGN_BUILD)/NAME/inputs.sha256 with the sha256 of each file in FILES and the text SETTINGS
+# writes $(DESIGN_BUILD)/NAME/inputs.sha256 (or the folder NAME under a fourth argument) with the sha256 of each
+# file in FILES and the text SETTINGS
 # (options and variables that the stage reads). The file is rewritten only when that content changes, so its
 # date moves only then. Make the stage's result depend on this file alone, for example
 #   $(eval $(call stage_inputs,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl,$(CORE_UTILIZATION)))
@@ -27,7 +28,7 @@ SIGNOFF_JOBS ?= 6
 # FILES must be files, not folders. A result of an earlier stage listed in FILES is brought up to date
 # before it is hashed.
 define stage_inputs
-$(DESIGN_BUILD)/$(1)/inputs.sha256: $(2) FORCE
+$(or $(4),$(DESIGN_BUILD))/$(1)/inputs.sha256: $(2) FORCE
 	@mkdir -p $$(@D)
 	@{ sha256sum $(2); printf 'settings %s\n' '$(strip $(3))'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
@@ -40,6 +41,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # SYNTHESIS
 $(eval $(call stage_inputs,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_INPUTS),$(SYNTH_SETTINGS)))
