@@ -75,20 +75,22 @@ early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(EARLY_INPUT) --out build/signoff-early
 
 # FULL SIGN-OFF
-# From a clean checkout: every stage to the GDS and the hand-off views, then the sign-off command and the own
-# checks on the final layout. Both run even when the other fails; the target fails if either does.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# From a clean checkout: every stage to the GDS and the hand-off views of release 1.0 and of the ECO of release
+# 1.1, then for each layout the sign-off command and the own checks. All four run even when another fails; the
+# target fails if any does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: $(FINAL_GDS) $(ROUTED_PICTURE) $(UNIT_PICTURE) views views-cases
+signoff: $(FINAL_GDS) $(ROUTED_PICTURE) $(UNIT_PICTURE) views views-cases eco-outputs
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(call stage_odb,final) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(ECO_MAKE) checks CHECK_LAYOUT=$(ECO_FINAL) || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one run shows all of them; the last line counts them.
-CI_STEPS := bench place check-floorplan check-floorplan-cases eq early
+CI_STEPS := bench eco-bench place check-floorplan check-floorplan-cases eq early
 
 .PHONY: ci
 ci:

@@ -11,7 +11,7 @@ ECO_CONFIG := signoff/$(TOP)_clip.toml
 ECO_FINAL := $(ECO_BUILD)/final/$(TOP).odb
 
 # The second make takes the ECO's final database as it is, since release 1.0's stages don't build it.
-ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_FINAL) DESIGN_BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
+ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_STAGES=no DESIGN_BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
   BENCH_FILES="$(ECO_BENCH_FILES)" SIGNOFF_CONFIG=$(ECO_CONFIG)
 
 ifeq ($(DESIGN_BUILD),build/$(TOP))

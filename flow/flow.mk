@@ -11,6 +11,11 @@ stage_odb = $(DESIGN_BUILD)/$(1)/$(TOP).odb
 run_stage = $(FLOW_ENV) $(PNR) $(FLOW_SCRIPTS)/$(1).tcl > $(DESIGN_BUILD)/$(1)/$(1).log 2>&1 \
   || { tail -20 $(DESIGN_BUILD)/$(1)/$(1).log; exit 1; }
 
+# A layout that another flow made, such as an ECO's, comes without these stages (LAYOUT_STAGES=no): its final
+# database then stands as it is, and the rules after it read it.
+LAYOUT_STAGES ?= yes
+ifeq ($(LAYOUT_STAGES),yes)
+
 $(eval $(call stage_inputs,floorplan,$(FLOW_INPUT_NETLIST) $(FLOW_COMMON) $(FLOW_SCRIPTS)/floorplan.tcl,))
 $(call stage_odb,floorplan): $(DESIGN_BUILD)/floorplan/inputs.sha256
 	$(call run_stage,floorplan)
@@ -63,6 +68,8 @@ $(eval $(call stage_inputs,final,$(call stage_odb,route) $(FUNC_SDC) $(SHIFT_SDC
 $(call stage_odb,final): $(DESIGN_BUILD)/final/inputs.sha256
 	$(call run_stage,final)
 	@cat $(DESIGN_BUILD)/final/timing.txt $(DESIGN_BUILD)/final/cells.txt
+
+endif
 
 FINAL_DEF := $(DESIGN_BUILD)/final/$(TOP).def
 FLOW_NETLIST := $(DESIGN_BUILD)/final/$(TOP)_eq.v
