@@ -3,8 +3,9 @@ Design review
 
 Every finding below comes with a failing case, and the specification or the
 flow carries the fix. R1 to R17 come from reviews of the plan and of the
-protocol, R18 on from a reading of the landed layout, constraints and
-records. Bench runs are those of the specification's verification plan.
+protocol, R18 to R22 from a reading of the landed layout, constraints and
+records, and R23 on from a reading of the output range of release 1.1 and
+its ECO. Bench runs are those of the specification's verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -251,3 +252,61 @@ run.
        gives the L polygon to the chip's overlap check.
      - ``make views`` (the views check), ``make views-cases`` (the
        bounding-box abstract refused)
+   * - R23
+     - Release 1.0 decodes only 0x06 to 0x08 as picture writes and drops
+       any other address at once. A ``CLIP`` write decoded that way would
+       take effect while the pixels of the render ahead of it are still in
+       the filters and change their range.
+     - high
+     - The decode takes 0x06 to 0x09, so ``CLIP`` waits in CD for
+       ``ag_drained`` as ``MOTION`` does. In the ECO the decode of 0x09 at
+       the queue head is ORed into the next state of ``cd_pic_write_q``.
+     - config (a ``CLIP`` write queued behind a render in flight), sign-off
+       ``equiv`` and ``rtl`` on the ECO's layout
+   * - R24
+     - Limiting in H2 puts two 10-bit compares and selects behind the
+       22-bit final add: about 360 ps more at the slow corner on a stage
+       that had less than that to spare. A stage of its own would make the
+       latency 18 and lengthen the loop that the output queue covers.
+     - medium
+     - The limit sits in OQ, between the H2 register and the queue's ring
+       and output register, where the word comes straight from a register.
+       Latency stays 17 and the loop keeps its length.
+     - latency (17 cycles), workload (throughput), sign-off ``slack`` on the
+       ECO's layout
+   * - R25
+     - The high limit resets to 1023. A flop with an asynchronous set has
+       no scan twin in the kit.
+     - low
+     - Every flop of the block resets synchronously, so the reset value is
+       a data select on ``rst``, and the register resets to 0x03FF_0000 as
+       written. A block that never writes ``CLIP`` delivers release 1.0's
+       samples.
+     - release 1.0's bench unpatched on the patched RTL, reset four-state
+       check on the patched RTL
+   * - R26
+     - The ECO moves the loads of the inverted ``h2_data`` sample bits to
+       the limited bits. Moving all of them would also move the next scan
+       flop's shift input, and the chain would shift limited data.
+     - high
+     - Only functional loads move, and each flop's scan output stays on its
+       own net.
+     - scan shift through every chain of the ECO's layout (0 bits wrong)
+   * - R27
+     - Twenty new scan flops in one chain make it 600 flops long against 579
+       in the shortest.
+     - low
+     - 3.6% apart, inside the 5% balance of the chains. The flops go ahead of
+       the nearest compute flop, so no chain crosses clock domains again.
+     - scan shift on the ECO's layout (chains of 579 to 600)
+   * - R28
+     - The new clock gate hangs on a leaf of the ungated tree with one root
+       buffer behind it, so the ``CLIP`` flops are clocked about 28 ps after
+       the output register that they feed (302 against 274 ps at the slow
+       corner). Their setup paths lose that time.
+     - low
+     - The limit's worst setup path (``clip_low_q`` to ``out_data``) keeps
+       67 ps at the slow corner, and the worst hold path into the new flops
+       (the shift input from the chain's previous flop) 27 ps at the fast
+       corner, so the repair added nothing.
+     - sign-off ``slack`` and ``clocks`` on the ECO's layout

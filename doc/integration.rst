@@ -238,3 +238,27 @@ plus the 24 mW added. The own power-ratio check reads 15.29 mW of standard
 cells at full load, 4% less, because it estimates wires from the placement
 instead of reading the SPEF; on the report's extracted figures the idle
 and quarter-load shares are 10.7% and 39.4% of full load.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the ``CLIP`` register (0x09), which limits the output
+samples to a range. The chip's sequencer writes it once for each stream
+after ``rst_n``, for example 64 to 940 for luma and 64 to 960 for chroma; a
+key stream leaves it at its reset value, the full range, and so gets
+exactly release 1.0's samples. A write waits for the pixels ahead of it, as
+the interface note says.
+
+Release 1.1 is an ECO on release 1.0's final layout, so the outline, the
+pins, the abstract and every release cell's place are unchanged, and the
+chip can take the new block in place of the old one without a change of its
+floorplan. ``make eco-outputs`` builds its views into
+``build/carmanah_mas_clip/views``, with the same names and contents as
+release 1.0's. Sign-off compares the rebuilt abstract and outline with
+release 1.0's committed ones, and the rebuilt timing models with those in
+``views/clip/`` (copied by ``make eco-views-commit``). The netlists, SPEF,
+GDS and power report are the ECO's own.
+
+The twenty ``CLIP`` flops sit in scan chain 7, which now holds 600 flops
+against 579 or 580 in the others. They capture command data only, so the
+capture mask is unchanged.

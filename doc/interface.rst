@@ -7,7 +7,7 @@ the frame-store fabric on a 128-bit AXI4-Stream, returns free tile slots to
 the fabric as credits, and delivers one 16-bit word for every output pixel.
 This note gives everything that can be seen at the ports, exactly enough to
 build a checker from. The reference model in ``tb/cm_ref_pkg.sv`` follows it
-bit for bit.
+bit for bit, with ``eco/tb.patch`` applied for release 1.1.
 
 Ports
 -----

@@ -55,7 +55,8 @@ Every figure below is for ``HTAPS = 4``.
      - four vertical taps, ``HTAPS`` horizontal taps, 32 phases per axis,
        coefficient tables in flops
    * - ``cm_outq``
-     - 20-entry output queue
+     - 20-entry output queue, and from release 1.1 the limit to the range
+       of ``CLIP`` as words enter it
    * - ``cm_fill``, ``cm_credit``
      - eight-entry asynchronous fill FIFO with the packet framing on the
        fabric side, sixteen-entry asynchronous credit FIFO, restart logic
@@ -96,7 +97,7 @@ warm tiles, no fill in progress and ``out_ready`` high.
      - motion, blend, vertical and horizontal filters
    * - OQ
      - 17
-     - output register
+     - output register (and the limit to ``CLIP`` in release 1.1)
    * - reserve
      - 18 to 19
      - a register on the operand bus, or a split of the tag compare
@@ -728,3 +729,94 @@ restart spacing are checked only in the messages model.
 Our own scripts measure utilization on the L, scan chain balance, the scan
 shift simulation through every chain, the four-state reset simulation, the
 power ratios, the gated-flop share, the SLVT share and the tile bound.
+
+Release 1.1: output range
+=========================
+
+Release 1.1 limits every output sample to a programmable range, so that the
+chip can keep each component stream inside its legal video range (64 to 940
+for luma, 64 to 960 for chroma) while a key stream keeps 0 to 1023. The
+register ``CLIP`` (0x09) and the limit are specified in the interface note.
+Release 1.0 stays as it was signed off, and release 1.1 is made from it as an
+ECO on its final layout.
+
+Where the limit sits
+--------------------
+
+``CLIP`` lives in ``cm_cmd`` beside the other configuration registers. Its
+write is decoded with the picture registers (0x06 to 0x09), so it waits in CD
+until the address generator reports every earlier pixel pushed into the
+output queue (``ag_drained``), as a ``MOTION`` write does. Release 1.0
+dropped a write to 0x09 at once.
+
+The limit is applied in the OQ stage, between the H2 register and the output
+queue: the word that H2 presents is limited as it is written into the ring
+and, when the ring is empty, into the output register. No register is added,
+so the latency stays 17 cycles and the loop that the 20-entry output queue
+covers (from AG to the output handshake) keeps its length. The queue counts
+words, not values, so it holds exactly as many words as before. The H2 stage
+already ends in the 22-bit final add and the clip to 0 to 1023, and the
+limit's two 10-bit compares and selects would have lengthened it by about
+360 ps at the slow corner (the patch's synthesis). In OQ the word comes
+straight from a register and had most of the period to spare.
+
+A write takes effect one cycle after ``ag_drained`` is seen, and
+``ag_drained`` rises one cycle after the last push into the queue, so the
+last pixel of an earlier render has been in the queue for at least two
+cycles when the range changes, and no word in flight is limited by a range
+that was written behind it.
+
+ECO
+---
+
+The RTL and testbench changes are patches in ``eco/``, which make applies to
+a copy of release 1.0's files in ``build/carmanah_mas_clip/src``. The patched
+RTL is synthesized whole, as release 1.0's is, and that netlist is the
+equivalence reference of the ECO's layout.
+
+The gates of the change come from synthesizing the changed logic alone
+(``eco/clip_logic.sv``) with the release's libraries, bars and clock gate
+settings. Its ports are nets of the routed release: the inverted outputs of
+the command queue's head entries and read pointer, of the CD registers, of
+``u_agen.drained_q`` and of the ten sample bits of ``u_hfilter.h2_data``, and
+the old next state of ``u_cmd.cd_pic_write_q``. It has 138 cells: the twenty
+``CLIP`` flops behind one clock gate, the write enable and reset selects, the
+decode of 0x09 at the queue head ORed into the old next state of
+``cd_pic_write_q``, and the limit. A stored form of the reset value was not
+needed, since every flop of the block resets synchronously.
+
+The ECO stage (``eco/clip.tcl``) reads release 1.0's final database and:
+
+- removes the fill cells,
+- creates the patch's cells, with the flops as their scan twins under their
+  RTL names (``u_cmd.clip_low_q``, ``u_cmd.clip_high_q``),
+- connects the patch's inputs to the release nets, moves the next state of
+  ``cd_pic_write_q`` to the patch, and moves every functional load of the
+  inverted ``h2_data`` sample bits to the patch's limited bits while each
+  flop's scan output stays where it was,
+- hangs the clock gate on the clock net of the nearest release clock gate,
+  with that gate's test enable, adds one root buffer behind it as the tree
+  does for every gated net, and takes the reset from the nearest active-high
+  net of the compute reset's tree,
+- puts the twenty flops into the scan chain ahead of the nearest compute
+  flop, in order along x,
+- places each new cell at the mean of the pins that it shares a net with,
+  and legalizes the new cells into free rows with every release cell locked,
+- takes the wires off every net whose pins changed and routes them and the
+  new nets incrementally, globally and in detail.
+
+A second session (``eco/clip_final.tcl``) times the result on extracted
+wires, repairs setup, hold, slew and capacitance with the release cells held
+as they are, routes what a repair adds, fills the rows and writes the
+database, DEF, netlists and GDS of ``build/carmanah_mas_clip/final``.
+Views, pictures and checks come from release 1.0's rules on that folder.
+
+The ECO's sign-off configuration ``signoff/carmanah_mas_clip.toml`` takes the
+same locked limits. Its ``[frozen]`` table starts from release 1.0's final DEF
+and keeps ports, pins, pin order, outline, placement and the clock tree, with
+the new cells as the only exceptions. The netlist and logic change by design,
+and the base layers and routing layers take the new cells and wires. Its
+goals were set from the patch before the ECO's first run: at most 160 cells
+added (138 and the root buffer, with room for repair buffers), no cell moved,
+and at most 400 nets rerouted (64 release nets gain patch pins, 11 release
+pins move, about 140 new nets, and the neighbours that the router moves).
