@@ -310,3 +310,23 @@ run.
        (the shift input from the chain's previous flop) 27 ps at the fast
        corner, so the repair added nothing.
      - sign-off ``slack`` and ``clocks`` on the ECO's layout
+   * - R29
+     - Widening the decode of picture writes past 0x09 (to 0x0b, 0x0d or
+       0x19) makes writes to the addresses between wait for the filters
+       instead of being dropped. No output word changes, and the bench of
+       the first cut of release 1.1 missed it: hand-made mutants of the
+       constant survived.
+     - low
+     - None in the design. The interface note now says that a write to
+       another address is dropped at once and never delays the render
+       behind it, and the config run measures that gap.
+     - config (ignored writes between two renders)
+   * - R30
+     - Release 1.0's bench writes random data to addresses above 0x08, and
+       its model ignores them. On the RTL of release 1.1 a draw of 0x09
+       would limit the samples while that model expects the full range.
+     - low
+     - None: release 1.0's bench stays as it was. Its two random seeds draw
+       no write to 0x09, so it passes on the patched RTL. The patched bench
+       models ``CLIP``.
+     - release 1.0's bench on the patched RTL (twelve runs pass)

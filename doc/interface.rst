@@ -214,6 +214,10 @@ Registers (all reset to 0 by ``rst_n``, but ``CLIP``):
      - low and high limit of the output samples (release 1.1; resets to 0x03FF_0000, the full range)
 
 Writes to other addresses, and to bits outside these fields, are ignored.
+A write to another address, like a word with an unknown opcode, is dropped
+in the cycle after it is decoded and waits for no pixel in flight, so a
+render behind it that waits for the render ahead starts as if the write
+were not there.
 Release 1.0 has no ``CLIP`` register and ignores writes to 0x09. ``CLIP``
 holds its reset value as stored, 0 in the low and 1023 in the high limit, so
 a block that never writes ``CLIP`` delivers exactly the samples of release

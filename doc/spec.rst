@@ -647,7 +647,10 @@ credit has come back must be delivered within 200 cycles of ``out_ready``.
        a header presented throughout. A compute reset with all sixteen slots
        valid and no credit at the fabric, which must bring sixteen credits
        back. A render on the refilled tiles and a command, ``out_ready`` and a
-       header in the first cycle after each reset
+       header in the first cycle after each reset. From release 1.1, a
+       compute reset in mid-render under a narrow range, after which the
+       full range must come back, and a ``CLIP`` write as the first command
+       after a reset
    * - fab_reset
      - fabric reset in mid-render at sequences 100 and 200, including a render
        that finished with all its tiles kept. Numbering must carry on. A fill
@@ -683,10 +686,18 @@ credit has come back must be delivered within 200 cycles of ``out_ready``.
        words that the first read last, its tile filled only once the first
        one's slot has come back. Two blocks over different tiles at equal
        phases, rendered again with ``test_mode`` high, where their words must
-       be equal and no credit may leave, then both resets
+       be equal and no credit may leave, then both resets. From release 1.1,
+       on a coefficient table whose samples reach 0 and 1023: the reset
+       range, a ``CLIP`` write between renders and one queued behind a render
+       in flight (with ``out_ready`` low and high), low above and equal to
+       high, limits at 0 and 1023 and one step inside real samples, ignored
+       writes to neighbouring addresses, which must not delay the render
+       behind them, and random ``CLIP`` writes
    * - random seed 1, 2
      - random affine maps at reductions up to 1.40 and any angle, random fill
-       timing and ``out_ready``, resets of either domain
+       timing and ``out_ready``, resets of either domain. From release 1.1,
+       random ``CLIP`` writes with bits set outside the fields, some of them
+       first after a reset, each held for one to three renders
 
 The two Murphi models run by ``make model``, outside CI, and each must finish
 within five minutes.
@@ -725,6 +736,11 @@ bank, pixels that always need two words, fill data that is present as soon as
 the header arrives, a render kept alive by a slot for at most one further
 render instead of a sequence number, and no resets. The drain rule and the
 restart spacing are checked only in the messages model.
+
+Every run prints the words that the range changed, and a run that writes
+``CLIP`` fails if no word was changed. For release 1.1 the bench and the
+model are patched copies (``eco/tb.patch``); release 1.0's bench, unpatched,
+passes on the patched RTL, because ``CLIP`` resets to the full range.
 
 Our own scripts measure utilization on the L, scan chain balance, the scan
 shift simulation through every chain, the four-state reset simulation, the

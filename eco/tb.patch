@@ -1,5 +1,5 @@
 diff --git a/tb/carmanah_mas_tb.sv b/tb/carmanah_mas_tb.sv
-index 63b6263..62a4355 100644
+index 63b6263..a940a76 100644
 --- a/tb/carmanah_mas_tb.sv
 +++ b/tb/carmanah_mas_tb.sv
 @@ -18,6 +18,12 @@ module carmanah_mas_tb;
@@ -508,7 +508,7 @@ index 63b6263..62a4355 100644
    function automatic void random_configuration_writes();
      int choice;
      int count;
-@@ -2297,6 +2644,8 @@ module carmanah_mas_tb;
+@@ -2297,8 +2644,45 @@ module carmanah_mas_tb;
          end
        endcase
      end
@@ -516,8 +516,45 @@ index 63b6263..62a4355 100644
 +      random_clip_write(1'b0);
    endfunction
  
++  // A write to an unused address is dropped in one cycle and waits for no
++  // pixel, so the render behind it follows the render ahead as closely as
++  // with no write. A decode that took it for a picture register would hold it
++  // until the filters drain, which changes no word, only this gap.
++  task automatic ignored_write_gaps();
++    int     renders [11];
++    longint gaps [11];
++    longint reference;
++    longint most;
++    seq_map(0.0, 1.0);
++    seq_origin(gen_box_x - 3.5, gen_box_y + 0.25);
++
++    // warm-up, reference pair, then one ignored write before each render
++    for (int n = 0; n < 11; n++) begin
++      if (n >= 3)
++        seq_register(IGNORED_ADDRESSES[n - 3], clip_data(333, 333) | CLIP_IGNORED_BITS);
++      seq_render(32, 8, renders[n]);
++    end
++    wait_done();
++
++    for (int n = 1; n < 11; n++)
++      gaps[n] = render_first_cycle[renders[n]] - render_last_cycle[renders[n - 1]];
++    reference = gaps[2];
++    most = 0;
++    for (int n = 3; n < 11; n++) begin
++      if (gaps[n] > most)
++        most = gaps[n];
++      if (gaps[n] > reference + 1)
++        fail($sformatf("render %0d behind a write to 0x%02h came %0d cycles after the render ahead, %0d with no write",
++                       renders[n], IGNORED_ADDRESSES[n - 3], gaps[n], reference));
++    end
++    $display("ignored writes: %0d cycles from the last word of a render to the first of the next, at most %0d with a write between",
++             reference, most);
++  endtask
++
    task automatic test_config();
-@@ -2314,11 +2663,13 @@ module carmanah_mas_tb;
+     int count;
+     int earlier;
+@@ -2314,11 +2698,13 @@ module carmanah_mas_tb;
        seq_map(angles[random_range(0, 5)], 0.75 + 0.05 * random_range(0, 9));
        seq_origin(random_range(40, 180) + 0.125 * random_range(0, 7), random_range(30, 140) + 0.25 * random_range(0, 3));
        render_fitting(16, 8);
@@ -531,15 +568,16 @@ index 63b6263..62a4355 100644
      inject(PACKET_PASSED, -1, render_total - 1 - base_render);
  
      // still picture, both parities, walked down the field lines
-@@ -2360,6 +2711,7 @@ module carmanah_mas_tb;
+@@ -2360,6 +2746,8 @@ module carmanah_mas_tb;
  
      test_mode_renders();
      picture_changes();
 +    clip_cases();
++    ignored_write_gaps();
      finish_run();
    endtask
  
-@@ -2374,6 +2726,8 @@ module carmanah_mas_tb;
+@@ -2374,6 +2762,8 @@ module carmanah_mas_tb;
      int count;
      int words;
      int earlier;
@@ -548,7 +586,7 @@ index 63b6263..62a4355 100644
      real angle;
      real scale;
      real shear;
-@@ -2398,6 +2752,12 @@ module carmanah_mas_tb;
+@@ -2398,6 +2788,12 @@ module carmanah_mas_tb;
      end
      kind = random_range(0, 2);
      configure(width, height, field, level, right_shift, kind);
@@ -561,7 +599,7 @@ index 63b6263..62a4355 100644
      ready_mode = random_range(0, 2);
      gap_percent = random_range(0, 40);
      cmd_gap_percent = random_range(0, 30);
-@@ -2413,6 +2773,7 @@ module carmanah_mas_tb;
+@@ -2413,6 +2809,7 @@ module carmanah_mas_tb;
          seq_origin(random_range(-20, width + 20) + random_range(0, 65535) / 65536.0,
                     random_range(-20, height + 20) + random_range(0, 65535) / 65536.0);
          render_fitting(random_range(1, 32), random_range(1, 32));
@@ -569,7 +607,7 @@ index 63b6263..62a4355 100644
          if (random_range(0, 5) == 0)
            random_configuration_writes();
        end
-@@ -2427,6 +2788,9 @@ module carmanah_mas_tb;
+@@ -2427,6 +2824,9 @@ module carmanah_mas_tb;
        earlier = restarts_seen;
        if (random_range(0, 1) == 0) begin
          stale_after_restart = random_range(0, 1);
@@ -579,7 +617,7 @@ index 63b6263..62a4355 100644
          compute_reset_begin();
          #(RESET_HOLD + 0.1 * random_range(0, 60));
          compute_reset_end();
-@@ -2434,8 +2798,17 @@ module carmanah_mas_tb;
+@@ -2434,8 +2834,17 @@ module carmanah_mas_tb;
        end else
          fabric_reset(random_range(0, 8));
        wait_restart(earlier);
@@ -597,7 +635,7 @@ index 63b6263..62a4355 100644
      finish_run();
    endtask
  
-@@ -2448,6 +2821,7 @@ module carmanah_mas_tb;
+@@ -2448,6 +2857,7 @@ module carmanah_mas_tb;
      cmd_random = xorshift32(seed + 17);
      out_random = xorshift32(seed + 29);
      fabric_random = xorshift32(seed + 43);
