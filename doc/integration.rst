@@ -262,3 +262,42 @@ GDS and power report are the ECO's own.
 The twenty ``CLIP`` flops sit in scan chain 7, which now holds 600 flops
 against 579 or 580 in the others. They capture command data only, so the
 capture mask is unchanged.
+
+The ECO's power report (run r08 at commit 2c193b3) differs from release
+1.0's by the twenty flops, their clock gate and the limit, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Idle
+     - Quarter load
+     - Workload
+   * - clock network
+     - 1.211
+     - 1.952
+     - 3.444
+   * - registers
+     - 0.487
+     - 2.267
+     - 5.845
+   * - combinational logic
+     - 0.011
+     - 2.072
+     - 6.691
+   * - standard cells
+     - 1.708
+     - 6.290
+     - 15.980
+   * - banks (estimate)
+     - 25.244
+     - 25.268
+     - 25.287
+   * - total
+     - 26.952
+     - 31.558
+     - 41.267
+
+Sign-off's power check gave 65.56 mW for the ECO's layout, against 65.54 mW
+for release 1.0's.
+

@@ -92,5 +92,16 @@ Utilization is over the L-shaped core.
      - 40,817 / 6,758 um2, 47.0% of rows
      - `r07_release.rst <r07_release.rst>`_
 
+   * - r08
+     - 2c193b3
+     - release 1.0 and the ECO of release 1.1 from a clean checkout, GDS and views, whole sign-off of both, recorded, SIGNOFF PASS on both
+     - +33.0 (sign-off, ECO)
+     - 0
+     - +11.9 (sign-off, ECO)
+     - 0
+     - 0 router, 0 deck markers
+     - 40,956 / 6,777 um2 (139 cells added, none moved)
+     - `r08_clip_eco.rst <r08_clip_eco.rst>`_
+
 ``signoff.csv`` holds the figures that the sign-off command recorded on the
 last whole run (``make signoff SIGNOFF_FLAGS=--record``).

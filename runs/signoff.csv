@@ -14,3 +14,18 @@ carmanah_mas,setup_slack_ns,0.032994
 carmanah_mas,synth_cells,33690
 carmanah_mas,timed_endpoints,48198
 carmanah_mas,wire_length_um,270438
+carmanah_mas_clip,bench_cmd_latency_cycles,17
+carmanah_mas_clip,bench_throughput_pct,87.8
+carmanah_mas_clip,cell_area_um2,6777.22
+carmanah_mas_clip,core_area_um2,24520.1
+carmanah_mas_clip,die_area_um2,25220.5
+carmanah_mas_clip,excepted_endpoints,272
+carmanah_mas_clip,exceptions,21
+carmanah_mas_clip,hold_slack_ns,0.011869
+carmanah_mas_clip,max_delays_ns,0.888
+carmanah_mas_clip,period_ns,0.8888
+carmanah_mas_clip,power_mw,65.5551
+carmanah_mas_clip,setup_slack_ns,0.032993
+carmanah_mas_clip,synth_cells,34009
+carmanah_mas_clip,timed_endpoints,48301
+carmanah_mas_clip,wire_length_um,273025

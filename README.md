@@ -7,7 +7,7 @@ three fields held in eight SRAM banks, rebuilds the missing lines with a
 motion-adaptive blend, and filters the result with a 32-phase polyphase
 kernel. It is hardened on ASAP7 at 1.125 GHz as one flat L-shaped block.
 
-![Placement by unit, release run r07](runs/r07_units.png)
+![Placement by unit, release 1.1 in run r08](runs/r08_units.png)
 
 Cells by unit: command, address and coordinate blue; tile directory and
 scheduler orange; operand select green; motion and blend red; filters
@@ -15,13 +15,53 @@ purple; coefficients brown; output queue pink; fill and credit FIFOs olive;
 clock tree and resets dark grey. Banks grey, signal pins black, the free
 notch hatched. Drawn by `make unit-picture`.
 
-This is **release 1.0** (tag `v1.0`, commit 898a6f8). The release run r07
-built it from a clean checkout and gave SIGNOFF PASS with `--release` (30
-checks, nothing pending), and every own check passed on the same layout.
-The figures below come from that run, whose layout equals that of run r06
-(same DEF checksum). The RTL is frozen at commit edbc37e, and the outline
-derived from its netlist is fixed in the flow settings and in the
-specification's limits.
+Release 1.1 adds a programmable output range (register `CLIP`): every
+output sample is limited to it, so that the chip can keep luma and chroma
+inside their legal video ranges. It is an ECO on release 1.0's final
+layout: 139 cells added into free rows, no cell of release 1.0 moved,
+resized or removed, 235 nets rerouted, and the ports, pins, outline and
+clock tree unchanged. Release 1.0 stays buildable as it was: `make`
+rebuilds its routed DEF unchanged (sha256 `40803ae4...cfd6`, as in runs r06
+to r08), and the ECO patches a copy of its RTL and bench in the build
+folder (`eco/`).
+
+The figures below come from run r08 at commit 2c193b3, which built both
+layouts from a clean checkout with `make signoff SIGNOFF_FLAGS=--record`:
+SIGNOFF PASS on both, and every own check passed on both layouts.
+
+### Release 1.1, the ECO's layout
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `frozen` included | r08 |
+| Setup and hold, both modes, slow/typical/fast | positive | setup +33.0 ps (slow), hold +11.9 ps (fast) | r08 |
+| Sustained throughput, 30 degrees, fills running | at least 75% | 87.8% | bench `workload`, r08 |
+| Command to output | at most 19 cycles | 17 | bench `latency`, r08 |
+| ECO cells added | at most 160 | 139 | `frozen`, r08 |
+| ECO cells moved | none | none (none resized or removed) | `frozen`, r08 |
+| ECO nets rerouted | at most 400 | 235 | `frozen`, r08 |
+| Frozen against release 1.0 | ports, pins, pin order, outline, placement, clock tree | no change but the 22 new clock-tree cells | `frozen`, r08 |
+| Outline | die area at most 25,221 um² | 25,220 um² | r08 |
+| Static IR drop per rail | at most 3% of 0.7 V | 1.94% (13.6 mV) | r08 |
+| Idle standard-cell power | at most 15% of full load | 9.6% (1.47 of 15.30 mW) | own check, r08 |
+| Quarter-load standard-cell power | at most 40% of full load | 38.6% (5.91 mW) | own check, r08 |
+| Flops behind clock gates | at least 90% | 96.2% (8,952 of 9,303) | own check, r08 |
+| SLVT cells | at most 28% | 0.9% | own check, r08 |
+| Cells | ceiling 100,000 (plan about 50,000) | 34,009 synthesized, 40,956 routed | r08 |
+| Scan | 16 chains within 5% | 579 to 600 flops, shift passes on every chain | own check, r08 |
+| Unknown control outputs after reset | none | none of 5,587 samples | own check, r08 |
+| Coverage | 90% of lines and branches | 100% lines, 99.76% branches | r08 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r08 |
+| Hand-off views | rebuilt unchanged | abstract and outline equal to release 1.0's, models equal to `views/clip/` | r08 |
+
+### Release 1.0
+
+Release 1.0 is tag `v1.0`, commit 898a6f8. Its release run r07 built it
+from a clean checkout and gave SIGNOFF PASS with `--release` (30 checks,
+nothing pending), and every own check passed on the same layout. Run r08
+rebuilt the same layout (same DEF checksum) and passed again. The RTL is
+frozen at commit edbc37e, and the outline derived from its netlist is fixed
+in the flow settings and in the specification's limits.
 
 | Target | Limit | Measured | Run, at commit 898a6f8 |
 |---|---|---|---|
@@ -45,12 +85,15 @@ specification's limits.
 ## Closed
 
 The specification, interface note, integration notes, review table (R1 to
-R22) and protocol models; the reference model and the testbench (twelve
-runs, with port-timing, fabric-model and test-mode checks); the RTL, frozen
-at commit edbc37e; synthesis, scan, floorplan at the frozen outline, power
-grid, clock tree, routing and GDS; the hand-off views with their check and
-bad cases; every sign-off check and every own check (scan shift, reset
-four-state, power ratios, gating and SLVT shares) on one layout.
+R30) and protocol models; the reference model and the testbench (twelve
+runs, with port-timing, fabric-model and test-mode checks, and the output
+range's cases from release 1.1); the RTL, frozen at commit edbc37e for
+release 1.0 and patched by `eco/rtl.patch` for release 1.1; synthesis,
+scan, floorplan at the frozen outline, power grid, clock tree, routing and
+GDS; the ECO of release 1.1 on release 1.0's final database; the hand-off
+views of both releases with their check and bad cases; every sign-off check
+and every own check (scan shift, reset four-state, power ratios, gating and
+SLVT shares) on both layouts.
 
 ## Open, misses and weaknesses
 
@@ -74,7 +117,24 @@ four-state, power ratios, gating and SLVT shares) on one layout.
 - Quarter-load power is 38.6% of full load in the own check and 39.4% on
   the extracted parasitics of the power report, close to the 40% limit.
 - The testbench's port-timing assertion allows 0.1 ns after a clock edge,
-  and near two close compute resets it allows two restarts.
+  and near two close compute resets it allows two restarts. Its guard that
+  keeps reset edges off the `fclk` edges counts whole nanoseconds in the
+  simulator that sign-off uses, so it does not keep them apart: with
+  `+seed=30` (not a sign-off run) the random run fails a port check on
+  release 1.0's RTL and bench as on release 1.1's.
+- The random runs draw a different stimulus in the two simulators for one
+  seed, because one expression's random calls are evaluated in another
+  order; both pass.
+- In the random runs 3% to 13% of the words are limited by a random
+  `CLIP` range, so their filter result is checked only inside it.
+- Release 1.0's bench, kept unchanged, writes random data to addresses
+  above 0x08 and its model ignores them; a draw of 0x09 would fail on the
+  RTL of release 1.1. Its two seeds draw none.
+- The ECO's scan chain 7 holds 600 flops against 579 or 580 in the others
+  (3.6%, within the 5% balance).
+- Sign-off's mutant draws put one mutant into the new logic; the other new
+  lines were probed by 82 hand-made mutants (77 caught, two equivalent,
+  three caught since commit c6b3b1e by the ignored-write check).
 - No locked limit was found to misstate the specification.
 
 ## Hand-off views
@@ -92,15 +152,24 @@ abstract, the outline and the models are also kept in `views/` (copied by
 `make views-commit`), and sign-off checks that the flow rebuilds them. The
 integration notes list what each view carries and leaves out.
 
+Release 1.1's views come from `make eco-outputs` into
+`build/carmanah_mas_clip/views/`, with the same names. Its abstract and
+outline equal release 1.0's, and its timing models are kept in
+`views/clip/` (`make eco-views-commit`).
+
 ## Using it
 
 `make ci` is the test command: the testbench with coverage and mutants
-through sign-off, the flow through global placement with the floorplan
-check and its bad cases, equivalence of the flow's last netlist with the
-RTL, and the early constraint check on the placed layout. `make signoff`
-builds every stage to the GDS and the hand-off views and runs the whole
-sign-off and the own checks (about 30 minutes; `SIGNOFF_FLAGS=--record`
-renews `runs/signoff.csv`). `make paths` reports the worst paths by mode
+through sign-off, release 1.1's patched testbench with coverage, the flow
+through global placement with the floorplan check and its bad cases,
+equivalence of the flow's last netlist with the RTL, and the early
+constraint check on the placed layout (about 8 minutes). `make signoff`
+builds every stage to the GDS and the hand-off views of release 1.0, then
+the ECO of release 1.1 and its views, and runs the whole sign-off and the
+own checks on each layout (about an hour; `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`). `make eco` alone makes the ECO's final database from
+release 1.0's, `make eco-outputs` its GDS, views and pictures, and `make
+eco-checks` the own checks on it. `make paths` reports the worst paths by mode
 and corner. `make model` runs the protocol models (needs the Debian package
 `rumur`; outside CI).
 
@@ -115,12 +184,13 @@ equivalence tools, their versions and the step each runs are listed in
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | reference model and testbench |
+| `eco/` | release 1.1: RTL and bench patches, the patch logic, the ECO scripts and their make include |
 | `models/` | behavioural model of the 128x64 bank macro |
 | `constraints/` | timing constraints by mode |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS and view scripts |
-| `views/` | the released abstract, outline and timing models (generated by `make views-commit`) |
+| `views/` | the released abstract, outline and timing models (generated by `make views-commit`), release 1.1's models in `views/clip/` |
 | `tools/` | tool commands, synthesis script, equivalence job |
-| `signoff/` | sign-off configuration, the specification's limits, bump feed points |
+| `signoff/` | sign-off configurations of release 1.0 and of the ECO, the specification's limits, bump feed points |
 | `model/` | protocol models |
 | `scripts/` | own checks and the power report |
 | `doc/` | specification, interface note, integration notes, review table |
