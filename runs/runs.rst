@@ -103,5 +103,16 @@ Utilization is over the L-shaped core.
      - 40,956 / 6,777 um2 (139 cells added, none moved)
      - `r08_clip_eco.rst <r08_clip_eco.rst>`_
 
+   * - r09
+     - 8b1bdb4 (v1.1)
+     - release: both layouts from a clean checkout, whole sign-off of both with ``--release``, SIGNOFF PASS on both
+     - +33.0 (sign-off, ECO)
+     - 0
+     - +11.9 (sign-off, ECO)
+     - 0
+     - 0 router, 0 deck markers
+     - 40,956 / 6,777 um2 (139 cells added, none moved)
+     - `r09_release_1_1.rst <r09_release_1_1.rst>`_
+
 ``signoff.csv`` holds the figures that the sign-off command recorded on the
 last whole run (``make signoff SIGNOFF_FLAGS=--record``).

@@ -7,7 +7,7 @@ three fields held in eight SRAM banks, rebuilds the missing lines with a
 motion-adaptive blend, and filters the result with a 32-phase polyphase
 kernel. It is hardened on ASAP7 at 1.125 GHz as one flat L-shaped block.
 
-![Placement by unit, release 1.1 in run r08](runs/r08_units.png)
+![Placement by unit, release 1.1 (runs r08 and r09)](runs/r08_units.png)
 
 Cells by unit: command, address and coordinate blue; tile directory and
 scheduler orange; operand select green; motion and blend red; filters
@@ -22,44 +22,51 @@ layout: 139 cells added into free rows, no cell of release 1.0 moved,
 resized or removed, 235 nets rerouted, and the ports, pins, outline and
 clock tree unchanged. Release 1.0 stays buildable as it was: `make`
 rebuilds its routed DEF unchanged (sha256 `40803ae4...cfd6`, as in runs r06
-to r08), and the ECO patches a copy of its RTL and bench in the build
+to r09), and the ECO patches a copy of its RTL and bench in the build
 folder (`eco/`).
 
-The figures below come from run r08 at commit 2c193b3, which built both
-layouts from a clean checkout with `make signoff SIGNOFF_FLAGS=--record`:
-SIGNOFF PASS on both, and every own check passed on both layouts.
+This is **release 1.1** (tag `v1.1`, commit 8b1bdb4). The release run r09
+built both layouts from a clean checkout and gave SIGNOFF PASS with
+`--release` on each: 31 checks for the ECO's layout, 30 for release 1.0's,
+nothing pending, and every own check passed on both layouts. The figures
+below come from that run, whose layouts equal those of the recorded run r08
+(same DEF checksums).
 
 ### Release 1.1, the ECO's layout
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `frozen` included | r08 |
-| Setup and hold, both modes, slow/typical/fast | positive | setup +33.0 ps (slow), hold +11.9 ps (fast) | r08 |
-| Sustained throughput, 30 degrees, fills running | at least 75% | 87.8% | bench `workload`, r08 |
-| Command to output | at most 19 cycles | 17 | bench `latency`, r08 |
-| ECO cells added | at most 160 | 139 | `frozen`, r08 |
-| ECO cells moved | none | none (none resized or removed) | `frozen`, r08 |
-| ECO nets rerouted | at most 400 | 235 | `frozen`, r08 |
-| Frozen against release 1.0 | ports, pins, pin order, outline, placement, clock tree | no change but the 22 new clock-tree cells | `frozen`, r08 |
-| Outline | die area at most 25,221 um² | 25,220 um² | r08 |
-| Static IR drop per rail | at most 3% of 0.7 V | 1.94% (13.6 mV) | r08 |
-| Idle standard-cell power | at most 15% of full load | 9.6% (1.47 of 15.30 mW) | own check, r08 |
-| Quarter-load standard-cell power | at most 40% of full load | 38.6% (5.91 mW) | own check, r08 |
-| Flops behind clock gates | at least 90% | 96.2% (8,952 of 9,303) | own check, r08 |
-| SLVT cells | at most 28% | 0.9% | own check, r08 |
-| Cells | ceiling 100,000 (plan about 50,000) | 34,009 synthesized, 40,956 routed | r08 |
-| Scan | 16 chains within 5% | 579 to 600 flops, shift passes on every chain | own check, r08 |
-| Unknown control outputs after reset | none | none of 5,587 samples | own check, r08 |
-| Coverage | 90% of lines and branches | 100% lines, 99.76% branches | r08 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r08 |
-| Hand-off views | rebuilt unchanged | abstract and outline equal to release 1.0's, models equal to `views/clip/` | r08 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 checks, `frozen` included | r09 |
+| Setup and hold, both modes, slow/typical/fast | positive | setup +33.0 ps (slow), hold +11.9 ps (fast) | r09 |
+| Sustained throughput, 30 degrees, fills running | at least 75% | 87.8% | bench `workload`, r09 |
+| Command to output | at most 19 cycles | 17 | bench `latency`, r09 |
+| ECO cells added | at most 160 | 139 | `frozen`, r09 |
+| ECO cells moved | none | none (none resized or removed) | `frozen`, r09 |
+| ECO nets rerouted | at most 400 | 235 | `frozen`, r09 |
+| Frozen against release 1.0 | ports, pins, pin order, outline, placement, clock tree | no change but the 22 new clock-tree cells | `frozen`, r09 |
+| Outline | die area at most 25,221 um² | 25,220 um² | r09 |
+| Static IR drop per rail | at most 3% of 0.7 V | 1.94% (13.6 mV) | r09 |
+| Idle standard-cell power | at most 15% of full load | 9.6% (1.47 of 15.30 mW) | own check, r09 |
+| Quarter-load standard-cell power | at most 40% of full load | 38.6% (5.91 mW) | own check, r09 |
+| Flops behind clock gates | at least 90% | 96.2% (8,952 of 9,303) | own check, r09 |
+| SLVT cells | at most 28% | 0.9% | own check, r09 |
+| Cells | ceiling 100,000 (plan about 50,000) | 34,009 synthesized, 40,956 routed | r09 |
+| Scan | 16 chains within 5% | 579 to 600 flops, shift passes on every chain | own check, r09 |
+| Unknown control outputs after reset | none | none of 5,587 samples | own check, r09 |
+| Coverage | 90% of lines and branches | 100% lines, 99.76% branches | r09 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r09 |
+| Hand-off views | rebuilt unchanged | abstract and outline equal to release 1.0's, models equal to `views/clip/` | r09 |
 
 ### Release 1.0
 
 Release 1.0 is tag `v1.0`, commit 898a6f8. Its release run r07 built it
 from a clean checkout and gave SIGNOFF PASS with `--release` (30 checks,
 nothing pending), and every own check passed on the same layout. Run r08
-rebuilt the same layout (same DEF checksum) and passed again. The RTL is
+and the release run r09 rebuilt the same layout (same DEF checksum) and
+passed again with `--release`. `make final gds views` builds release 1.0's
+layout and views into `build/carmanah_mas/`, and `signoff run
+signoff/carmanah_mas.toml` signs it off; `git checkout v1.0` gives its
+sources and documents as released. The RTL is
 frozen at commit edbc37e, and the outline derived from its netlist is fixed
 in the flow settings and in the specification's limits.
 
