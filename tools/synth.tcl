@@ -46,7 +46,7 @@ unset_path_exceptions -hold -from [get_ports $::env(SYNTH_RESETS)]
 set_input_delay -[get_property [get_clocks clk] period] -clock clk $bypass_inputs
 
 # BUILD
-synthesize -stages $out_dir/stages
+synthesize -stages $out_dir/stages {*}$::env(SYNTH_EFFORT)
 set raw_netlist $out_dir/$top.gates.v
 write_netlist $raw_netlist
 write_register_record $out_dir/registers.tsv

@@ -47,7 +47,10 @@ SYNTH_STATIC_INPUTS := test_mode
 
 # FIFO words that cross domains: registers, launching clock, capturing clock (see the script)
 SYNTH_WORD_CROSSINGS := u_fill.fifo_q* fclk clk u_credit.fifo_q* clk fclk
-SYNTH_CROSSING_BOUND := 888
+SYNTH_CROSSING_BOUND ?= 888
+
+# Effort and goal of the build, empty for the tool's defaults (the releases at 888.8 ps)
+SYNTH_EFFORT ?=
 
 export SYNTH_DIR = $(DESIGN_BUILD)/synth
 export SYNTH_TOP = $(TOP)
@@ -64,10 +67,14 @@ export SYNTH_CLOCK_GATE_MAX_BITS
 export SYNTH_STATIC_INPUTS
 export SYNTH_WORD_CROSSINGS
 export SYNTH_CROSSING_BOUND
+export SYNTH_EFFORT
 
 SYNTH_TOOL_INPUTS := $(SYNTH_SCRIPT)
+
+# The 1.25 GHz grade's synthesis (flow/grade.mk passes these to its make)
+GRADE_SYNTH_VARIABLES ?=
 SYNTH_SETTINGS = $(notdir $(SLOW_CELL_LIBS) $(MACRO_LIBS)) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(SYNTH_CLOCK_GATE_MAX_BITS) \
-  $(RESETS) $(SYNTH_STATIC_INPUTS) $(SYNTH_WORD_CROSSINGS) $(SYNTH_CROSSING_BOUND) HTAPS=$(HTAPS)
+  $(RESETS) $(SYNTH_STATIC_INPUTS) $(SYNTH_WORD_CROSSINGS) $(SYNTH_CROSSING_BOUND) $(SYNTH_EFFORT) HTAPS=$(HTAPS)
 # The summary gets the tool's own estimate of the layout too, since its slacks count high-fanout nets unbuffered.
 RUN_SYNTH = $(GATESYN) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
   || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
