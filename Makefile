@@ -42,6 +42,7 @@ include tools/tools.mk
 -include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk
+include flow/grade.mk
 
 # SYNTHESIS
 $(eval $(call stage_inputs,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_INPUTS),$(SYNTH_SETTINGS)))
@@ -75,22 +76,28 @@ early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(EARLY_INPUT) --out build/signoff-early
 
 # FULL SIGN-OFF
-# From a clean checkout: every stage to the GDS and the hand-off views of release 1.0 and of the ECO of release
-# 1.1, then for each layout the sign-off command and the own checks. All four run even when another fails; the
-# target fails if any does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# From a clean checkout: every stage to the GDS and the hand-off views of release 1.0, of the ECO of release 1.1
+# and of the 1.25 GHz grade, then for each layout the sign-off command and the own checks. All six run even when
+# another fails; the target fails if any does. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and
+# SIGNOFF_FLAGS=--release runs the release bars. The grade takes GRADE_SIGNOFF_FLAGS, the same by default, so
+# that a grade with an open item can run without the release bars while the releases keep them.
 SIGNOFF_FLAGS ?=
+GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 .PHONY: signoff
-signoff: $(FINAL_GDS) $(ROUTED_PICTURE) $(UNIT_PICTURE) views views-cases eco-outputs
+signoff: $(FINAL_GDS) $(ROUTED_PICTURE) $(UNIT_PICTURE) views views-cases eco-outputs grade-outputs
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(call stage_odb,final) || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(ECO_MAKE) checks CHECK_LAYOUT=$(ECO_FINAL) || status=1; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS) || status=1; \
+	$(GRADE_MAKE) checks CHECK_LAYOUT=$(GRADE_FINAL) || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one run shows all of them; the last line counts them.
-CI_STEPS := bench eco-bench place check-floorplan check-floorplan-cases eq early
+CI_STEPS := bench eco-bench place check-floorplan check-floorplan-cases eq early \
+  grade-bench grade-place grade-check-floorplan grade-eq grade-early
 
 .PHONY: ci
 ci:

@@ -1,10 +1,14 @@
 # LAYOUT STAGES
 # Each stage reads the checkpoint of the one before and writes its own .odb and .def under $(DESIGN_BUILD).
 FLOW_SCRIPTS := flow/scripts
-FLOW_COMMON := flow/settings.tcl $(FLOW_SCRIPTS)/load.tcl
+# A speed grade changes some settings in a file of its own, read after the common one, and may read other
+# committed files (FLOW_GRADE_INPUTS).
+FLOW_GRADE_SETTINGS ?=
+FLOW_GRADE_INPUTS ?=
+FLOW_COMMON := flow/settings.tcl $(FLOW_GRADE_SETTINGS) $(FLOW_GRADE_INPUTS) $(FLOW_SCRIPTS)/load.tcl
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
 FLOW_ENV = DESIGN=$(TOP) DESIGN_BUILD=$(DESIGN_BUILD) NETLIST=$(FLOW_INPUT_NETLIST) FUNC_SDC=$(FUNC_SDC) \
-  SHIFT_SDC=$(SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
+  SHIFT_SDC=$(SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_GRADE_SETTINGS=$(FLOW_GRADE_SETTINGS)
 FLOW_INPUT_NETLIST ?= $(SYNTH_NETLIST)
 
 stage_odb = $(DESIGN_BUILD)/$(1)/$(TOP).odb

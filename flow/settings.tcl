@@ -53,6 +53,7 @@ set pin_groups {
   output   {out_valid out_ready out_data[*]}                  east  {0.10 0.40}
 }
 set pin_min_distance 2                      ;# tracks
+set pin_abstract ""                         ;# a released abstract whose pins are kept, or empty
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
@@ -136,3 +137,9 @@ set scan_enable_buffer BUFx4_ASAP7_75t_R
 # ROUTING
 set routing_layer_adjustment {M2 0.5 M3 0.4 M4 0.3 M5 0.3 M6 0.3 M7 0.3}
 set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}     ;# one of each threshold voltage
+
+# SPEED GRADE
+# A faster grade of the same layout reads its changes to the settings above from a file of its own.
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}

@@ -61,9 +61,14 @@ proc save_stage {stage} {
   write_def $build/$stage/$design.def
 }
 
-# Pins by group, each on its own span of one edge, measured along the die's bounding box.
+# Pins by group, each on its own span of one edge, measured along the die's bounding box. A layout that keeps a
+# released abstract takes every signal pin from it instead, fixed.
 proc place_pins_by_plan {} {
-  global pin_groups pin_layer_horizontal pin_layer_vertical pin_min_distance
+  global pin_groups pin_layer_horizontal pin_layer_vertical pin_min_distance pin_abstract
+  if {$pin_abstract ne ""} {
+    place_pins_from_abstract $pin_abstract
+    return
+  }
   set die [[ord::get_db_block] getDieArea]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set die_w [expr {[$die dx] / double($dbu)}]
@@ -83,6 +88,42 @@ proc place_pins_by_plan {} {
   }
   place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
     -min_distance $pin_min_distance -min_distance_in_tracks
+}
+
+proc place_pins_from_abstract {lef} {
+  set file [open $lef]
+  set lines [split [read $file] \n]
+  close $file
+  set pin ""
+  set signal 0
+  set layer ""
+  set placed {}
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      set signal 0
+      set layer ""
+    } elseif {$pin eq ""} {
+      continue
+    } elseif {[regexp {^\s*USE\s+SIGNAL\s*;} $line]} {
+      set signal 1
+    } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    } elseif {$signal && $layer ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      place_pin -pin_name $pin -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+      lappend placed $pin
+      set pin ""
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    }
+  }
+
+  # Every signal port of the netlist must find its pin, and the abstract may hold no other.
+  set ports [lmap bterm [[ord::get_db_block] getBTerms] {
+    expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]}
+  }]
+  if {[lsort $ports] ne [lsort -unique $placed]} {
+    error "the abstract $lef has [llength $placed] signal pins for [llength $ports] signal ports of the netlist"
+  }
 }
 
 proc strap_options {strap} {
