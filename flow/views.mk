@@ -113,6 +113,18 @@ $(UNIT_PICTURE): $(FINAL_DEF) $(VIEWS_DIR)/$(TOP).v $(FLOW_SCRIPTS)/unit_picture
 .PHONY: unit-picture
 unit-picture: $(UNIT_PICTURE)
 
+# PICTURE BY THRESHOLD VOLTAGE
+# The same picture with the cells coloured by flavour, with the flavour counts and typical-corner leakage by unit.
+VT_PICTURE := $(DESIGN_BUILD)/final/$(TOP)_vt.png
+$(VT_PICTURE): $(FINAL_DEF) $(VIEWS_DIR)/$(TOP).v $(FLOW_SCRIPTS)/unit_picture.py
+	python3 $(FLOW_SCRIPTS)/unit_picture.py --flavour $(PLATFORM_DIR)/lib/NLDM $(FINAL_DEF) $(VIEWS_DIR)/$(TOP).v 800 $@ \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	  > $(@:.png=.txt)
+	@cat $(@:.png=.txt)
+
+.PHONY: vt-picture
+vt-picture: $(VT_PICTURE)
+
 # WORST PATHS
 # The worst setup and hold path of each clock and each interface's port slacks, by mode and corner, on the
 # views' SPEF, for the run records.
@@ -125,3 +137,11 @@ $(DESIGN_BUILD)/paths/%.txt: $(call stage_odb,final) $(VIEWS_SPEFS) $(FUNC_SDC) 
 .PHONY: paths
 paths: $(PATHS_REPORTS)
 	@cat $^
+
+# The same report on an earlier stage's database, on estimated wires: make paths-stage PATHS_STAGE=scan_stitch
+.PHONY: paths-stage
+paths-stage: $(call stage_odb,$(PATHS_STAGE))
+	@mkdir -p $(DESIGN_BUILD)/paths
+	$(FLOW_ENV) PATHS_STAGE=$(PATHS_STAGE) PATHS_MODE=func PATHS_CORNER=slow $(PNR) $(FLOW_SCRIPTS)/paths.tcl \
+	  > $(DESIGN_BUILD)/paths/$(PATHS_STAGE).log 2>&1 || { tail -20 $(DESIGN_BUILD)/paths/$(PATHS_STAGE).log; exit 1; }
+	@cat $(DESIGN_BUILD)/paths/$(PATHS_STAGE)/func_slow.txt

@@ -8,7 +8,9 @@ set out $build/paths
 file mkdir $out
 
 # LIBRARIES AND LAYOUT
-# One corner a session, with the SPEF that the views extracted.
+# One corner a session, with the SPEF that the views extracted. An earlier stage is timed on estimated wires,
+# with ideal clocks before the tree.
+set stage [expr {[info exists ::env(PATHS_STAGE)] ? $::env(PATHS_STAGE) : "final"}]
 set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 define_corners $corner
 foreach lib $slow_cell_libs {
@@ -17,10 +19,22 @@ foreach lib $slow_cell_libs {
 foreach lib $macro_libs {
   read_liberty $lib
 }
-read_db $build/final/$design.odb
-read_spef $build/views/${design}_$corner.spef
-set ::clock_tree_built 1
+read_db $build/$stage/$design.odb
+set ::clock_tree_built [expr {$stage in {scan_swap place scan_stitch} ? 0 : 1}]
+if {$stage eq "final"} {
+  read_spef $build/views/${design}_$corner.spef
+} else {
+  source $platform_dir/setRC.tcl
+  if {$::clock_tree_built} {
+    set_wire_rc -clock -layer $clock_wire_layer
+  }
+  estimate_parasitics -placement
+}
 read_sdc [expr {$mode eq "func" ? $::env(FUNC_SDC) : $::env(SHIFT_SDC)}]
+if {$stage ne "final"} {
+  set out $build/paths/$stage
+  file mkdir $out
+}
 
 # PATH SUMMARY
 # A path's points alternate between wire arcs (into a cell's input) and cell arcs (to its output). Registers
@@ -93,6 +107,51 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -en
   dict incr near [unit [get_full_name [get_property $path_end endpoint]]]
 }
 puts $report "setup endpoints under 100 ps of slack: [expr {[dict size $near] ? [lsort -stride 2 -index 1 -integer -decreasing $near] : "none"}]"
+
+# SETUP BY UNIT
+# Endpoints that fail and that lie within 100 ps, and the worst path of each capturing unit.
+set units [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 100] {
+  set name [unit [get_full_name [get_property $path_end endpoint]]]
+  set slack [get_property $path_end slack]
+  if {![dict exists $units $name]} {
+    dict set units $name [list 0 0 $slack $path_end]
+  }
+  lassign [dict get $units $name] failing near worst worst_end
+  if {$slack < 0} {
+    incr failing
+  }
+  incr near
+  if {$slack < $worst} {
+    set worst $slack
+    set worst_end $path_end
+  }
+  dict set units $name [list $failing $near $worst $worst_end]
+}
+puts $report "setup by unit: failing, under 100 ps, worst slack, worst path's cells and wires"
+foreach name [lsort -command {apply {{a b} {
+  upvar units units
+  expr {[lindex [dict get $units $a] 2] < [lindex [dict get $units $b] 2] ? -1 : 1}
+}}} [dict keys $units]] {
+  lassign [dict get $units $name] failing near worst worst_end
+  lassign [summary $worst_end] wire cell macros
+  puts $report [format "unit  %-14s %5d %5d  %7.1f  cells %6.1f wires %5.1f%s  from %s" $name $failing $near $worst \
+    $cell $wire [expr {[llength $macros] ? " through [join $macros {, }]" : ""}] \
+    [get_full_name [get_property $worst_end startpoint]]]
+}
+
+# BANKS
+# Reads start at the banks' clock pins and writes end at their address, enable and data pins. The banks have a
+# typical view alone, derated as the constraints say.
+set banks [get_cells -filter "ref_name =~ fakeram*" *]
+foreach {direction name} {-from bank_read -to bank_pins} {
+  set slacks {}
+  foreach delay {max min} {
+    set ends [find_timing_paths -path_delay $delay $direction $banks]
+    lappend slacks [expr {[llength $ends] ? [format %.1f [get_property [lindex $ends 0] slack]] : "-"}]
+  }
+  puts $report [format "bank  %-12s setup slack %7s  hold slack %7s" $name {*}$slacks]
+}
 
 # PORTS BY INTERFACE
 set interfaces {

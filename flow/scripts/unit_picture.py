@@ -1,5 +1,8 @@
-"""Placement picture with the cells coloured by unit: python3 unit_picture.py DEF NETLIST WIDTH_PX PNG LEF..."""
+"""Placement picture coloured by unit or by VT flavour: python3 unit_picture.py [--flavour LIB_DIR] DEF NETLIST WIDTH_PX PNG LEF..."""
 import collections
+import glob
+import gzip
+import os
 import re
 import struct
 import sys
@@ -19,6 +22,10 @@ UNITS = [
 ]
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 BIG_NET = 64  # clocks, resets and stall enables join too much to tell a unit
+FLAVOURS = [("RVT", "R", (160, 180, 210)), ("LVT", "L", (255, 140, 0)), ("SLVT", "SL", (215, 25, 28))]
+FLAVOUR_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+TYPICAL_LIBS = "asap7sc7p5t_*_{}_TT_nldm_*.lib*"
+POWER_SCALE = {"m": 1e6, "u": 1e3, "n": 1.0, "p": 1e-3, "f": 1e-6, "": 1e9}
 
 
 def unit_of(name):
@@ -30,6 +37,52 @@ def unit_of(name):
 
 def clean(name):
     return name.replace("\\", "").strip()
+
+
+def fail(message):
+    print(f"unit_picture.py: {message}", file=sys.stderr)
+    sys.exit(2)
+
+
+def flavour_of(master):
+    match = FLAVOUR_SUFFIX.search(master)
+    if not match:
+        return None
+    return [suffix for _, suffix, _ in FLAVOURS].index(match.group(1))
+
+
+def read_leakage(lib_dir):
+    leakage = {}
+    units = set()
+    for name, _, _ in FLAVOURS:
+        paths = sorted(glob.glob(os.path.join(lib_dir, TYPICAL_LIBS.format(name))))
+        if not paths:
+            fail(f"no typical {name} library in {lib_dir}")
+        for path in paths:
+            opener = gzip.open if path.endswith(".gz") else open
+            with opener(path, "rt") as file:
+                text = file.read()
+            unit = re.search(r'leakage_power_unit\s*:\s*"?\s*([\d.]+)\s*([munpf]?)W', text)
+            if not unit:
+                fail(f"no leakage_power_unit in {path}")
+            units.add(unit.group(1) + unit.group(2) + "W")
+            scale = float(unit.group(1)) * POWER_SCALE[unit.group(2)]
+            starts = list(re.finditer(r'^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', text, re.M))
+            for start, end in zip(starts, starts[1:] + [None]):
+                body = text[start.end():end.start() if end else len(text)]
+                total = re.search(r"\bcell_leakage_power\s*:\s*([-\d.eE+]+)", body)
+                if total:
+                    leakage[start.group(1)] = float(total.group(1)) * scale
+                    continue
+
+                # These libraries give no cell_leakage_power. Their leakage_power groups without a when condition
+                # hold the average over the states, one per supply pin.
+                average = [group for group in re.findall(r"\bleakage_power\s*\(\s*\)\s*\{([^{}]*)\}", body)
+                           if "when" not in group]
+                if average:
+                    leakage[start.group(1)] = scale * sum(
+                        float(re.search(r"\bvalue\s*:\s*([-\d.eE+]+)", group).group(1)) for group in average)
+    return leakage, sorted(units)
 
 
 def read_sizes(lefs):
@@ -132,9 +185,54 @@ def write_png(path, width, height, pixels):
         file.write(chunk(b"IEND", b""))
 
 
+def check_flavours(cells, sizes, leakage):
+    unknown = set()
+    missing = set()
+    for _, master, _, _, _ in cells:
+        w, h = sizes[master]
+        if w * h > 100:
+            continue
+        if flavour_of(master) is None:
+            unknown.add(master)
+        elif master not in leakage:
+            missing.add(master)
+    if unknown:
+        fail(f"no threshold-voltage flavour for {len(unknown)} masters: {' '.join(sorted(unknown)[:10])}")
+    if missing:
+        fail(f"no typical leakage for {len(missing)} masters: {' '.join(sorted(missing)[:10])}")
+
+
+def print_flavours(cells, sizes, labels, leakage, units):
+    counts = collections.defaultdict(lambda: [0] * len(FLAVOURS))
+    power = collections.defaultdict(lambda: [0.0] * len(FLAVOURS))
+    for name, master, _, _, _ in cells:
+        w, h = sizes[master]
+        if w * h > 100:
+            continue
+        flavour = flavour_of(master)
+        for row in (labels.get(name), "total"):
+            counts[row][flavour] += 1
+            power[row][flavour] += leakage[master]
+
+    names = [name for name, _, _ in FLAVOURS]
+    print("  ".join(f"{name} rgb{colour}" for name, _, colour in FLAVOURS))
+    print(f"leakage in nW at the typical corner, from libraries in {', '.join(units)}")
+    print(f"{'unit':36s}" + "".join(f"{name:>8s}" for name in names) + f"{'SLVT %':>8s}"
+          + "".join(f"{name + ' nW':>12s}" for name in names) + f"{'total nW':>12s}")
+    rows = [(name, index) for index, (name, _, _) in enumerate(UNITS)] + [("no unit found", None), ("total", "total")]
+    for name, row in rows:
+        share = 100 * counts[row][2] / max(1, sum(counts[row]))
+        print(f"{name:36s}" + "".join(f"{count:8d}" for count in counts[row]) + f"{share:7.1f}%"
+              + "".join(f"{value:12.1f}" for value in power[row]) + f"{sum(power[row]):12.1f}")
+
+
 def main():
-    def_path, netlist_path, width, png_path = sys.argv[1], sys.argv[2], int(sys.argv[3]), sys.argv[4]
-    sizes = read_sizes(sys.argv[5:])
+    arguments = sys.argv[1:]
+    lib_dir = None
+    if arguments and arguments[0] == "--flavour":
+        lib_dir, arguments = arguments[1], arguments[2:]
+    def_path, netlist_path, width, png_path = arguments[0], arguments[1], int(arguments[2]), arguments[3]
+    sizes = read_sizes(arguments[4:])
     dbu, die, components, pins = read_def(def_path)
     die_w = max(x for x, _ in die)
     die_h = max(y for _, y in die)
@@ -145,7 +243,14 @@ def main():
 
     cells = [component for component in components if not PHYSICAL.match(component[1])]
     labels = label_cells([cell[0] for cell in cells], read_netlist(netlist_path))
-    area = collections.defaultdict(lambda: [0.0] * (len(UNITS) + 1))
+    if lib_dir:
+        leakage, units = read_leakage(lib_dir)
+        check_flavours(cells, sizes, leakage)
+        colours = [colour for _, _, colour in FLAVOURS]
+    else:
+        colours = [colour for _, _, colour in UNITS] + [(170, 170, 170)]
+
+    area = collections.defaultdict(lambda: [0.0] * len(colours))
     macros = []
     for name, master, x, y, orient in cells:
         w, h = sizes[master]
@@ -155,8 +260,11 @@ def main():
         if w * h > 100:
             macros.append((x, y, x1, y1))
             continue
-        label = labels.get(name)
-        slot = len(UNITS) if label is None else label
+        if lib_dir:
+            slot = flavour_of(master)
+        else:
+            label = labels.get(name)
+            slot = len(UNITS) if label is None else label
         for px in range(int(x * scale), int(x1 * scale) + 1):
             for py in range(int(y * scale), int(y1 * scale) + 1):
                 overlap = (max(0.0, min(x1, (px + 1) / scale) - max(x, px / scale))
@@ -176,9 +284,8 @@ def main():
     for (px, py), shares in area.items():
         total = sum(shares)
         best = max(range(len(shares)), key=lambda index: shares[index])
-        colour = UNITS[best][2] if best < len(UNITS) else (170, 170, 170)
         strength = min(1.0, total / pixel_area / 0.4)
-        put(px, py, [int(255 - (255 - channel) * strength) for channel in colour])
+        put(px, py, [int(255 - (255 - channel) * strength) for channel in colours[best]])
     for px in range(int(notch_x * scale), width):
         for py in range(int(notch_y * scale), height):
             if (px + py) % 8 == 0:
@@ -199,10 +306,13 @@ def main():
                 put(int(x * scale) + dx, int(y * scale) + dy, (0, 0, 0))
     write_png(png_path, width, height, pixels)
 
-    counts = collections.Counter(labels.values())
-    for index, (name, _, colour) in enumerate(UNITS):
-        print(f"{name:36s} rgb{colour}  {counts.get(index, 0):6d} cells")
-    print(f"{'no unit found':36s} grey        {counts.get(None, 0):6d} cells")
+    if lib_dir:
+        print_flavours(cells, sizes, labels, leakage, units)
+    else:
+        counts = collections.Counter(labels.values())
+        for index, (name, _, colour) in enumerate(UNITS):
+            print(f"{name:36s} rgb{colour}  {counts.get(index, 0):6d} cells")
+        print(f"{'no unit found':36s} grey        {counts.get(None, 0):6d} cells")
     print(f"{width} x {height} pixels, {len(macros)} macros, {len(pins)} signal pins")
 
 
