@@ -21,13 +21,14 @@ GRADE_MAKE = $(MAKE) --no-print-directory DESIGN_BUILD=$(GRADE_BUILD) RTL_FILES=
 ifeq ($(DESIGN_BUILD),build/$(TOP))
 
 # DESIGN FILE
-# The patched copy's design file with the compute clock at 800 ps, so that every bench run takes that period.
-$(eval $(call stage_inputs,grade_design,$(ECO_SRC)/design.json flow/grade.mk,$(GRADE_PERIOD_NS),$(GRADE_BUILD)))
+# The patched copy's design file with the compute clock at 800 ps, so that every bench run takes that period,
+# and with the grade's functional constraints.
+$(eval $(call stage_inputs,grade_design,$(ECO_SRC)/design.json flow/grade.mk,$(GRADE_PERIOD_NS) $(GRADE_FUNC_SDC),$(GRADE_BUILD)))
 $(GRADE_DESIGN): $(GRADE_BUILD)/grade_design/inputs.sha256
 	python3 -c 'import json, sys; \
 	  design = json.load(open(sys.argv[1])); clock = design["clocks"][0]; assert clock["port"] == "clk"; \
-	  clock["period_ns"] = clock["target_ns"] = float(sys.argv[3]); \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC)/design.json $@ $(GRADE_PERIOD_NS)
+	  clock["period_ns"] = clock["target_ns"] = float(sys.argv[3]); design["flow"]["sdc"] = [sys.argv[4]]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC)/design.json $@ $(GRADE_PERIOD_NS) $(GRADE_FUNC_SDC)
 
 # STAGES
 # Every stage of release 1.0's flow, to the final database and its outputs.

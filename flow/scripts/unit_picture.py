@@ -131,7 +131,7 @@ def read_def(path):
             elif section == "PINS":
                 if words[0] == "-":
                     signal = "USE SIGNAL" in line
-                elif signal and "PLACED" in line:
+                elif signal and ("PLACED" in line or "FIXED" in line):
                     numbers = [int(value) for value in re.findall(r"-?\d+", line)]
                     pins.append((numbers[0], numbers[1]))
     return dbu, die, components, pins
