@@ -4,8 +4,9 @@ Design review
 Every finding below comes with a failing case, and the specification or the
 flow carries the fix. R1 to R17 come from reviews of the plan and of the
 protocol, R18 to R22 from a reading of the landed layout, constraints and
-records, and R23 on from a reading of the output range of release 1.1 and
-its ECO. Bench runs are those of the specification's verification plan.
+records, R23 to R30 from a reading of the output range of release 1.1 and
+its ECO, and R31 on from readings of the 1.25 GHz grade's plan. Bench runs
+are those of the specification's verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -330,3 +331,48 @@ run.
        no write to 0x09, so it passes on the patched RTL. The patched bench
        models ``CLIP``.
      - release 1.0's bench on the patched RTL (twelve runs pass)
+   * - R31
+     - A grade that misses 800 ps after three attempts stands in
+       ``signoff/pending``, but the release would run ``--release`` on every
+       configuration, which fails on any open item, so releases 1.0 and 1.1
+       could not be released beside it.
+     - high
+     - Sign-off flags per configuration: ``make signoff`` gives the grade
+       ``GRADE_SIGNOFF_FLAGS`` (the same as ``SIGNOFF_FLAGS`` by default).
+       Releases 1.0 and 1.1 keep ``--release``, and a grade with a listed
+       miss runs without it and ends SIGNOFF OPEN with only its listed
+       rows, which the README and the tag then state.
+     - ``make signoff`` of the release run of release 1.2
+   * - R32
+     - The grade lays out release 1.1, not release 1.0. The output range's
+       path (``clip_low_q[3]`` to ``out_data[1]``) kept 67.1 ps at 888.8 ps,
+       so about -21.7 ps at 800 ps, in the output queue, and release 1.0's
+       path table by unit does not count it. The limit can't move: H2 ends
+       in the add and clip, and behind the ring a later ``CLIP`` write would
+       reach words already queued.
+     - medium
+     - The grade's reading at placement is taken on the patched RTL's own
+       layout, by unit, with the output queue among the units. Built for
+       800 ps, the limit's logic kept 70 ps there, and the limit stays in
+       OQ.
+     - the grade's path report by unit at placement, sign-off ``slack`` on
+       the grade's layout
+   * - R33
+     - SLVT cells leak about 100 times as much as RVT and 10 times as much
+       as LVT. Release 1.1's extracted quarter-load share of 39.4% leaves
+       about 0.19 mW of leakage below 40% at 1.25 GHz, and a full 28% share
+       of SLVT cells (about 11,500 at some 17 nW) spends all of it.
+     - low
+     - The SLVT budget is set in leakage (at most 0.05 mW above release
+       1.1's), LVT is offered first, SLVT only to the placer's repair, and
+       the plan gives the expected idle and quarter shares from the own
+       check and the extracted report before the closure run.
+     - power ratio check and power report on the grade's layout, the
+       flavour picture's leakage by unit
+   * - R34
+     - The specification gave the shift mode's port budget as 3.0 ns, while
+       the shift constraints and every sign-off configuration use 2.0 ns, a
+       fifth of the 10 ns period.
+     - low
+     - The specification now says 2.0 ns, for every release and the grade.
+     - sign-off ``sdc`` and ``slack`` in ``shift`` on every configuration

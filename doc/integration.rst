@@ -65,10 +65,11 @@ pins.
 Clocks and resets
 -----------------
 
-- ``clk`` (1.125 GHz) and ``fclk`` (800 MHz) are asynchronous. The only
-  paths between them are the Gray pointers and words of the two FIFOs,
-  the reset synchronizers and the resets returned from the other clock,
-  each bounded to 888 ps.
+- ``clk`` (1.125 GHz, or 1.25 GHz in the 1.25 GHz grade) and ``fclk``
+  (800 MHz) are asynchronous. The only paths between them are the Gray
+  pointers and words of the two FIFOs, the reset synchronizers and the
+  resets returned from the other clock, each bounded to one compute period
+  (888 ps, and 800 ps in the grade).
 - Both resets are asserted asynchronously, held at least sixteen cycles
   of the slower clock (20 ns), and released synchronously inside the
   block. Either one may be asserted alone (see the interface note for what
@@ -301,3 +302,63 @@ The ECO's power report (run r08 at commit 2c193b3) differs from release
 Sign-off's power check gave 65.56 mW for the ECO's layout, against 65.54 mW
 for release 1.0's.
 
+
+Release 1.2: the 1.25 GHz grade
+-------------------------------
+
+The 1.25 GHz grade is release 1.1's function with ``clk`` at 800 ps. Its
+outline, pins and abstract are release 1.0's, so the chip can place either
+grade in the same spot with the same abstract and outline DEF, and only the
+timing models, netlists, parasitics, GDS and power differ. For the grade:
+
+- ``clk`` runs at up to 1.25 GHz. The port budgets keep their absolute
+  times (command 355 ps, output 400 ps, fill and credits 680 ps), so the
+  chip's share of each path is the same as for the other releases.
+- The crossings are bounded to 800 ps, one compute period.
+- The drop analysis takes 3.9 mW per 256x64 bank and 2.8 mW per 128x64 bank.
+- ``make grade-outputs`` builds the views into
+  ``build/carmanah_mas_1250/views``, with release 1.0's names. Sign-off
+  compares the rebuilt abstract and outline with release 1.0's committed
+  ones, and the rebuilt timing models with those in ``views/1250/`` (copied
+  by ``make grade-views-commit``). The netlists, SPEF, GDS, power report and
+  capture mask are the grade's own.
+- The grade's scan chains hold 580 or 581 flops, and the capture mask lists
+  the same 1,240 bank-fed flops under the grade's instance names.
+
+The grade's power report (run r10), at 1.25 GHz activity, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Idle
+     - Quarter load
+     - Workload
+   * - clock network
+     - 1.359
+     - 2.133
+     - 3.672
+   * - registers
+     - 0.536
+     - 2.527
+     - 6.548
+   * - combinational logic
+     - 0.015
+     - 2.411
+     - 7.733
+   * - standard cells
+     - 1.909
+     - 7.071
+     - 17.952
+   * - banks (estimate)
+     - 27.931
+     - 27.958
+     - 27.979
+   * - total
+     - 29.840
+     - 35.028
+     - 45.931
+
+The idle and quarter-load shares of the standard cells are 10.6% and 39.4%
+of full load on these extracted figures, and the standard cells leak
+0.023 mW of the workload's 17.95 mW.

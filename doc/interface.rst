@@ -24,7 +24,8 @@ Ports
      - in
      - 1
      - 
-     - compute clock, 1.125 GHz (888.8 ps)
+     - compute clock, 1.125 GHz (888.8 ps), or 1.25 GHz (800 ps) in the
+       1.25 GHz grade
    * - ``rst_n``
      - in
      - 1

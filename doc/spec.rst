@@ -396,8 +396,10 @@ Clocks, resets and test
   flops in every capture cycle. ``make views`` lists them, with the banks
   that reach each, in ``carmanah_mas_capture_mask.txt`` (counts from the
   final netlist of run r06).
-- In ``shift``, every port has 3.0 ns input or output delay against ``clk``
-  and 0 ns on the hold side.
+- In ``shift``, every port has 2.0 ns input or output delay against ``clk``
+  (a fifth of the 10 ns period) and 0 ns on the hold side. The shift
+  constraints and the sign-off configurations of every release and grade
+  use this figure.
 - The only crossings are the two FIFOs' Gray pointers and their data words,
   the reset synchronizers and the returned resets. Each has a ``set_max_delay`` of at most
   0.888 ns and a hold false path.
@@ -836,3 +838,200 @@ goals were set from the patch before the ECO's first run: at most 160 cells
 added (138 and the root buffer, with room for repair buffers), no cell moved,
 and at most 400 nets rerouted (64 release nets gain patch pins, 11 release
 pins move, about 140 new nets, and the neighbours that the router moves).
+
+Release 1.2: the 1.25 GHz grade
+===============================
+
+Release 1.2 adds a faster speed grade of release 1.1: the same function and
+cycle behaviour with ``clk`` at 1.25 GHz (800 ps) at SS, 0.63 V, 100 C, in
+release 1.0's outline, pins and abstract, so that the chip can place either
+grade in the same spot. It is a new layout from synthesis on, not an ECO.
+Releases 1.0 and 1.1 stay as they are, and ``make`` still rebuilds both
+routed DEFs unchanged.
+
+The grade builds in ``build/carmanah_mas_1250`` from the patched copy of the
+RTL and bench that release 1.1 makes. Its design file is that copy's with
+``clk`` at 0.8 ns, so every bench run, on the RTL and on the netlists, runs
+at 800 ps. The grade's synthesized RTL is also its equivalence reference.
+The flow is release 1.0's, with the grade's constraints and the settings of
+``flow/settings_1250.tcl`` read after the common ones.
+
+Clocks and budgets
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.0 and 1.1
+     - 1.25 GHz grade
+   * - ``clk`` in ``func``
+     - 888.8 ps
+     - 800 ps
+   * - ``clk`` uncertainty, setup and hold
+     - 27 ps, 8 ps
+     - 27 ps, 8 ps
+   * - ``fclk``, ``clk`` in ``shift``
+     - 1250 ps, 10 ns
+     - 1250 ps, 10 ns
+   * - crossing bound (``set_max_delay``)
+     - 0.888 ns
+     - 0.800 ns
+   * - command ports, outside and block
+     - 355 ps and 533.8 ps
+     - 355 ps and 445 ps
+   * - output ports, outside and block
+     - 400 ps and 488.8 ps
+     - 400 ps and 400 ps
+   * - fill and credit ports, outside and block
+     - 680 ps and 570 ps
+     - 680 ps and 570 ps
+   * - scan ports in ``func``
+     - 178 ps
+     - 160 ps (a fifth of the period)
+   * - bank power for the drop analysis
+     - 3.5 and 2.5 mW
+     - 3.9 and 2.8 mW (scaled by 1.25/1.125)
+
+The port budgets keep their absolute times, so the block's share of the
+command and output cycles shrinks to 445 ps and 400 ps. From those, 27 ps
+of setup uncertainty and the capturing flop's setup time (about 15 ps at
+the slow corner) come off, which leaves about 400 ps for the command
+inputs and 360 ps for ``out_ready`` to reach a register from the pin, and
+the same for ``cmd_ready``, ``out_valid`` and ``out_data`` from a register's
+clock pin to the pin. Every one of these ports meets a register with at most
+a buffer and the port's wire on the way: the command queue's entries and
+``cmd_ready`` in the command interface, the output register and the read
+side of the output queue. A flop's clock-to-output is about 50 ps, and 100
+um of M4 and M5 with a buffer costs about 40 ps, so the ports hold as long
+as those registers stay within about 100 um of their pins. The placer puts
+them there by connectivity. The grade keeps release 1.0's pins exactly: the
+flow takes every signal pin from the committed abstract
+(``views/carmanah_mas.lef``) and fixes it, where release 1.0 placed them by
+connectivity within each group's span.
+
+Reading at 800 ps
+-----------------
+
+We first synthesized and placed release 1.1's RTL at 800 ps with the flow
+as it was, and read the paths by unit at global placement (slow corner,
+ideal clocks, estimated wires; ``make grade-paths-stage
+PATHS_STAGE=scan_stitch``). With the pins placed by connectivity, 4
+endpoints failed, by 13.9 ps at most (TNS -22.5 ps), and 601 lay within
+100 ps. With release 1.0's pins fixed, 50 failed, by 71.0 ps at most (TNS
+-891.9 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capturing unit
+     - Failing
+     - Within 100 ps
+     - Worst slack, ps
+     - Worst path, cells and wires, ps
+   * - ``u_vfilter``
+     - 24
+     - 181
+     - -71.0
+     - 736.3 and 4.0
+   * - ``u_vtblend``
+     - 6
+     - 200
+     - -51.9
+     - 686.3 and 1.1
+   * - ``u_hfilter``
+     - 8
+     - 46
+     - -45.1
+     - 658.9 and 8.7
+   * - ``u_motion``
+     - 12
+     - 27
+     - -41.2
+     - 661.4 and 12.0
+   * - ``u_coeff``, ``u_coord``
+     - 0
+     - 47
+     - +0.7
+     - 672.0 and 16.0
+   * - other units
+     - 0
+     - 49
+     - +62.7
+     - 
+
+Every failing path is cell delay in the filters, the blend and the motion
+sum, with no bank and almost no wire on it. The paths through the banks keep
+160 ps for setup (reads from the banks and their address, enable and data
+pins), the ports at least 62.7 ps (``cmd_ready``), and the output range's
+path (``clip_low_q`` to the output queue) 70 ps. The pins of release 1.0
+cost nothing on a failing path: the difference between the two placements
+is in how the placer's repair sized the same logic. So the grade's time is
+found in cells, and there is no reason to move a bank or to change the
+RTL.
+
+Timing plan
+-----------
+
+- Synthesis maps at 800 ps with RVT and LVT cells, as the releases do, so
+  that the deep logic of the filters and the motion sum is built for the
+  faster clock from the start. At 800 ps it gives 6,760 LVT cells of
+  34,331 (20%).
+- Timing-driven global placement repairs with every flavour, SLVT included,
+  as in the releases; the tree, routing and final stages bar SLVT in their
+  repair (``place_dont_use``) and may swap between RVT and LVT. So SLVT
+  cells stand only where the placer's timing showed the need, and later
+  repair can take them back to LVT.
+- No useful skew. The tree is balanced within 40 ps as in the releases, so
+  hold costs only the repair's buffers against the 10 ps hold margin.
+- Sizing and placement keep the releases' settings (placement density 0.62,
+  the frozen outline, the banks where release 1.0 has them, the clock tree
+  from BUFx4 and BUFx8 with sink clusters of 32). Detailed routing starts
+  only within 5% of the period on global routes.
+- The output range's path gets no special treatment: it had 70 ps at
+  placement, and the limit stays in the OQ stage.
+- A change of the RTL or of the bank placement is made only for a path
+  that the report above names, moves logic between existing stages, and
+  keeps the latency at 17 cycles.
+
+Leakage is the price of the faster cells. SLVT cells leak about 100 times as
+much as RVT and 10 times as much as LVT. Release 1.1's extracted
+quarter-load share (39.4%) left about 0.19 mW of leakage room below 40% at
+1.25 GHz, which a full 28% share of SLVT cells would spend. The budget is
+therefore set in leakage: at most 0.05 mW of standard-cell leakage above
+release 1.1's at the typical corner, a quarter of that room.
+
+Expected figures
+----------------
+
+Before the closure run, the layout with release 1.0's pins (run r10) gave
+these figures. Power and leakage are at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Grade, expected
+   * - setup and hold in the flow, slow and fast corner
+     - +26.5 ps and +12.0 ps
+     - +16.1 ps and +11.7 ps
+   * - SLVT cells, share of cells
+     - 374, 0.9%
+     - 746, 1.8%
+   * - standard-cell leakage
+     - 0.023 mW
+     - 0.036 mW
+   * - full-load standard-cell power (own check)
+     - 15.30 mW
+     - 17.15 mW
+   * - idle and quarter load, own check
+     - 9.6% and 38.6%
+     - 9.6% and 38.8%
+   * - idle and quarter load, extracted power report
+     - 10.7% and 39.4%
+     - about 10.7% and 39.6%
+
+Dynamic power grows with the clock in both the quarter and the full-load
+run, so their ratio moves only with leakage and with the faster clock's
+larger cells. The grade's own check reads 38.8% against 40%.
