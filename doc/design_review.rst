@@ -5,8 +5,10 @@ Every finding below comes with a failing case, and the specification or the
 flow carries the fix. R1 to R17 come from reviews of the plan and of the
 protocol, R18 to R22 from a reading of the landed layout, constraints and
 records, R23 to R30 from a reading of the output range of release 1.1 and
-its ECO, and R31 on from readings of the 1.25 GHz grade's plan. Bench runs
-are those of the specification's verification plan.
+its ECO, R31 to R34 from a reading of the 1.25 GHz grade's job, and R35 to
+R38 from a review of the grade's timing plan, whose reviewer worked its
+cases on the layout of run r10. Bench runs are those of the
+specification's verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -376,3 +378,53 @@ run.
      - low
      - The specification now says 2.0 ns, for every release and the grade.
      - sign-off ``sdc`` and ``slack`` in ``shift`` on every configuration
+   * - R35
+     - The plan derived the port budgets as if every port met a plain
+       register within 50 ps of clock-to-output and 15 ps of setup.
+       ``cmd_valid`` and ``out_ready`` end on clock-gate enables (setup
+       64 to 74 ps, clock 100 to 130 ps early), which leaves about 210 ps,
+       not 400 and 360, and ``cmd_ready`` runs through the reset tree (319 ps
+       from the clock pin). At placement, with ideal clocks, ``out_ready``
+       read 105.5 ps; on the routed layout 52.5 ps, the worst port.
+     - medium
+     - No port fails. The specification now derives the budgets from what
+       each port meets, with the slow corner's flop figures (90 to 110 ps,
+       31 to 34 ps), and reads port slack on the routed layout.
+     - ``make grade-paths`` (ports by interface), sign-off ``slack`` on the
+       grade's layout
+   * - R36
+     - The grade's own floorplan drop run used release 1.0's bank figures
+       (3.5 and 2.5 mW), not the grade's 3.9 and 2.8 mW. With those and the
+       cells at release 1.0's figure scaled to 1.25 GHz (24.8 mW), it reads
+       2.57%, over the 2.5% that keeps the margin, and the flow stops.
+     - medium
+     - The grade's settings load the banks at its own figures and the cells
+       at the grade's measured 17.9 mW (sign-off of run r10): 2.04%.
+       Release 1.0's figure of 22.3 mW predates the clock gating and was
+       never lowered. The grid is in the released abstract and stays.
+     - ``make grade-ir`` (the flow's stage), sign-off ``ir`` on the grade's
+       layout (2.20% in run r10)
+   * - R37
+     - A full 28% share of SLVT cells adds about 0.11 mW of leakage by the
+       libraries' figures and 0.08 mW in the power report, not the whole
+       0.19 mW of room. The plan's expected leakage (0.036 mW) was the
+       placement's, the budget named no basis, and the output range's
+       70 ps at placement came from the build with free pins.
+     - low
+     - The budget counts the library sum of the placed cells, the expected
+       figures are the final layout's (0.031 mW by the libraries, 0.023 mW
+       in the report), and the output queue's slack is quoted from the
+       kept build.
+     - the flavour picture's table and the power report of the grade
+   * - R38
+     - The banks' read paths were quoted at placement (160 ps) and not
+       marked as estimates, though the banks have a typical view alone. On
+       the routed layout they keep 113.4 ps, and with the banks as much
+       slower at the slow corner as the kit's flops (1.45 times) about
+       37 ps.
+     - low
+     - The specification quotes the routed figure as an estimate, with the
+       run at a derate of 1.45 (36.8 ps) and the derate at which the reads
+       fail (about 1.62).
+     - the path report's bank lines, and its run with the banks derated by
+       1.45 (run r10)

@@ -894,21 +894,32 @@ Clocks and budgets
      - 3.9 and 2.8 mW (scaled by 1.25/1.125)
 
 The port budgets keep their absolute times, so the block's share of the
-command and output cycles shrinks to 445 ps and 400 ps. From those, 27 ps
-of setup uncertainty and the capturing flop's setup time (about 15 ps at
-the slow corner) come off, which leaves about 400 ps for the command
-inputs and 360 ps for ``out_ready`` to reach a register from the pin, and
-the same for ``cmd_ready``, ``out_valid`` and ``out_data`` from a register's
-clock pin to the pin. Every one of these ports meets a register with at most
-a buffer and the port's wire on the way: the command queue's entries and
-``cmd_ready`` in the command interface, the output register and the read
-side of the output queue. A flop's clock-to-output is about 50 ps, and 100
-um of M4 and M5 with a buffer costs about 40 ps, so the ports hold as long
-as those registers stay within about 100 um of their pins. The placer puts
-them there by connectivity. The grade keeps release 1.0's pins exactly: the
-flow takes every signal pin from the committed abstract
+command and output cycles shrinks to 445 ps and 400 ps, less 27 ps of setup
+uncertainty. What the block spends of it depends on what each port meets
+first. At the slow corner a flop's clock-to-output is 90 to 110 ps and its
+setup 31 to 34 ps.
+
+- ``cmd_valid`` and ``out_ready`` reach the enables of clock gates (of the
+  command queue and of the output queue's read side). A gate's enable needs
+  65 to 75 ps of setup, and the gate's clock arrives 100 to 130 ps before
+  the registers' mean, because the gate stands at the root of its branch.
+  That leaves about 210 ps from the pin to the gate.
+- ``cmd_ready`` and ``out_valid`` are qualified by the compute domain's
+  synchronized reset, so their paths run from the synchronizer's second
+  flop through the reset's buffer tree and one gate to the pin. For
+  ``cmd_ready`` that is about 320 ps from the flop's clock pin, of 418 ps.
+- ``out_data`` and the command data come straight from or into registers,
+  and the fill and credit ports keep their 570 ps as before.
+
+The gates' early clock shows only after the tree, so the grade's port
+slack is read on the routed layout, not at placement. The pins are release
+1.0's: the flow takes every signal pin from the committed abstract
 (``views/carmanah_mas.lef``) and fixes it, where release 1.0 placed them by
-connectivity within each group's span.
+connectivity within each group's span. The placer then puts the command
+queue, the reset synchronizers and the output queue near their pins by
+connectivity. On the grade's final layout (run r10) the worst port is
+``out_ready`` with 52.3 ps, then ``cmd_ready`` with 75.2 ps and the command
+inputs with 77.8 ps.
 
 Reading at 800 ps
 -----------------
@@ -961,14 +972,21 @@ endpoints failed, by 13.9 ps at most (TNS -22.5 ps), and 601 lay within
      - 
 
 Every failing path is cell delay in the filters, the blend and the motion
-sum, with no bank and almost no wire on it. The paths through the banks keep
-160 ps for setup (reads from the banks and their address, enable and data
-pins), the ports at least 62.7 ps (``cmd_ready``), and the output range's
-path (``clip_low_q`` to the output queue) 70 ps. The pins of release 1.0
+sum, with no bank and almost no wire on it. At placement the paths through
+the banks keep 160 ps for setup, and no endpoint of the output queue, where
+the output range's limit sits, lies within 100 ps. The pins of release 1.0
 cost nothing on a failing path: the difference between the two placements
 is in how the placer's repair sized the same logic. So the grade's time is
 found in cells, and there is no reason to move a bank or to change the
 RTL.
+
+The banks have a typical view alone, which the constraints derate by 10%
+at every corner, so their paths are estimates. On the grade's final layout
+the reads keep 113.1 ps at the slow corner (a 128x64 bank's ``rd_out`` to
+the operand stage), because the bank's clock pin sits about 70 ps behind
+the capturing flops. The kit's flops are 1.43 to 1.48 times slower at the
+slow corner than at the typical one. With the banks derated by 1.45 the
+reads keep 36.8 ps, and they fail at about 1.62.
 
 Timing plan
 -----------
@@ -988,18 +1006,24 @@ Timing plan
   the frozen outline, the banks where release 1.0 has them, the clock tree
   from BUFx4 and BUFx8 with sink clusters of 32). Detailed routing starts
   only within 5% of the period on global routes.
-- The output range's path gets no special treatment: it had 70 ps at
-  placement, and the limit stays in the OQ stage.
+- The output range's path gets no special treatment, and the limit stays
+  in the OQ stage. Built at 800 ps, no endpoint of the output queue lies
+  within 100 ps at placement, and on the final layout its worst keeps
+  85.9 ps.
 - A change of the RTL or of the bank placement is made only for a path
   that the report above names, moves logic between existing stages, and
   keeps the latency at 17 cycles.
 
 Leakage is the price of the faster cells. SLVT cells leak about 100 times as
 much as RVT and 10 times as much as LVT. Release 1.1's extracted
-quarter-load share (39.4%) left about 0.19 mW of leakage room below 40% at
-1.25 GHz, which a full 28% share of SLVT cells would spend. The budget is
-therefore set in leakage: at most 0.05 mW of standard-cell leakage above
-release 1.1's at the typical corner, a quarter of that room.
+quarter-load share (39.4%) left about 0.19 mW of room below 40% at
+1.25 GHz, and the own check about 0.35 mW. A full 28% share of SLVT cells
+(about 11,500 at the grade's mean of 11.5 nW) adds about 0.11 mW by the
+libraries' figures and about 0.08 mW in the power report, which takes the
+extracted quarter-load share to about 39.8%. The budget is therefore set in
+leakage, counted as the sum of the typical-corner library figures of the
+placed cells (the flavour picture's table): at most 0.05 mW above release
+1.1's 0.023 mW.
 
 Expected figures
 ----------------
@@ -1019,9 +1043,9 @@ these figures. Power and leakage are at the typical corner.
    * - SLVT cells, share of cells
      - 374, 0.9%
      - 746, 1.8%
-   * - standard-cell leakage
-     - 0.023 mW
-     - 0.036 mW
+   * - standard-cell leakage, library sum and power report
+     - 0.023 mW and 0.018 mW
+     - 0.031 mW and 0.023 mW
    * - full-load standard-cell power (own check)
      - 15.30 mW
      - 17.15 mW
@@ -1030,8 +1054,20 @@ these figures. Power and leakage are at the typical corner.
      - 9.6% and 38.8%
    * - idle and quarter load, extracted power report
      - 10.7% and 39.4%
-     - about 10.7% and 39.6%
+     - 10.6% and 39.4%
 
 Dynamic power grows with the clock in both the quarter and the full-load
 run, so their ratio moves only with leakage and with the faster clock's
 larger cells. The grade's own check reads 38.8% against 40%.
+
+Drop
+----
+
+The grid is release 1.0's. The floorplan's own drop run loads the banks at
+the grade's 3.9 and 2.8 mW plus the 3.5 mW that their models draw at
+800 ps, and the cells at the grade's last measured 17.9 mW (sign-off of run
+r10) spread over the rows. It reads 1.86% on VDD and 2.04% on VSS, against
+the 2.5% that keeps 0.5% for local peaks. With release 1.0's cell figure
+(22.3 mW) scaled to 1.25 GHz it read 2.57%, but that figure predates the
+clock gating and is a third above what either release draws. Sign-off's
+analysis, with each placed cell's own power, read 2.20% in run r10.
