@@ -114,5 +114,16 @@ Utilization is over the L-shaped core.
      - 40,956 / 6,777 um2 (139 cells added, none moved)
      - `r09_release_1_1.rst <r09_release_1_1.rst>`_
 
+   * - r10
+     - 1d20124 to dc82d4e
+     - 1.25 GHz grade on the working build: three layouts (pins by connectivity, release 1.0's pins, high synthesis effort), whole sign-off of the kept one, own checks
+     - +26.9 (sign-off, grade)
+     - 0
+     - +11.6 (sign-off, grade)
+     - 0
+     - 0 router, 0 deck markers
+     - 41,222 / 6,797 um2, 47.3% of rows
+     - `r10_grade_1250.rst <r10_grade_1250.rst>`_
+
 ``signoff.csv`` holds the figures that the sign-off command recorded on the
 last whole run (``make signoff SIGNOFF_FLAGS=--record``).

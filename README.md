@@ -5,34 +5,67 @@ DVE processor. It resamples one component stream: for every output pixel it
 walks an affine map into an interlaced source, reads a 4x4 footprint from
 three fields held in eight SRAM banks, rebuilds the missing lines with a
 motion-adaptive blend, and filters the result with a 32-phase polyphase
-kernel. It is hardened on ASAP7 at 1.125 GHz as one flat L-shaped block.
+kernel. It is hardened on ASAP7 as one flat L-shaped block, at 1.125 GHz
+(releases 1.0 and 1.1) and at 1.25 GHz (the grade of release 1.2).
 
-![Placement by unit, release 1.1 (runs r08 and r09)](runs/r08_units.png)
+![Placement by unit, the 1.25 GHz grade (runs r10 to RELRUN)](runs/r10_units.png)
 
 Cells by unit: command, address and coordinate blue; tile directory and
 scheduler orange; operand select green; motion and blend red; filters
 purple; coefficients brown; output queue pink; fill and credit FIFOs olive;
 clock tree and resets dark grey. Banks grey, signal pins black, the free
-notch hatched. Drawn by `make unit-picture`.
+notch hatched. Drawn by `make grade-outputs` (`unit-picture`).
 
-Release 1.1 adds a programmable output range (register `CLIP`): every
-output sample is limited to it, so that the chip can keep luma and chroma
-inside their legal video ranges. It is an ECO on release 1.0's final
-layout: 139 cells added into free rows, no cell of release 1.0 moved,
-resized or removed, 235 nets rerouted, and the ports, pins, outline and
-clock tree unchanged. Release 1.0 stays buildable as it was: `make`
-rebuilds its routed DEF unchanged (sha256 `40803ae4...cfd6`, as in runs r06
-to r09), and the ECO patches a copy of its RTL and bench in the build
-folder (`eco/`).
+Release 1.2 adds a faster speed grade: release 1.1's function and cycle
+behaviour with the compute clock at 1.25 GHz (800 ps), laid out again from
+synthesis in release 1.0's outline, pins and abstract, so that the chip can
+place either grade in the same spot. Release 1.1 added a programmable
+output range (register `CLIP`) as an ECO on release 1.0's layout. Both
+earlier releases stay buildable as they were: `make` rebuilds release 1.0's
+routed DEF (sha256 `40803ae4...cfd6`) and the ECO's (sha256
+`5db84386...0329`) unchanged, as in runs r06 to RELRUN.
 
-This is **release 1.1** (tag `v1.1`, commit 8b1bdb4). The release run r09
-built both layouts from a clean checkout and gave SIGNOFF PASS with
-`--release` on each: 31 checks for the ECO's layout, 30 for release 1.0's,
-nothing pending, and every own check passed on both layouts. The figures
-below come from that run, whose layouts equal those of the recorded run r08
-(same DEF checksums).
+This is **release 1.2** (tag `v1.2`, commit RELCOMMIT). The release run RELRUN
+built all three layouts from a clean checkout and gave SIGNOFF PASS with
+`--release` on each, nothing pending, and every own check passed on all
+three layouts. The figures below come from that run.
+
+### Release 1.2, the 1.25 GHz grade
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` | RELRUN |
+| Setup and hold, both modes, slow/typical/fast | positive at 800 ps | setup +26.9 ps (slow), hold +11.6 ps (fast) | RELRUN |
+| Sustained throughput, 30 degrees, fills running | at least 75% | 87.8% at 800 ps | bench `workload`, RELRUN |
+| Command to output | at most 19 cycles | 17 | bench `latency`, RELRUN |
+| Outline, pins and abstract | release 1.0's | abstract and outline equal to release 1.0's committed ones | `rebuilt`, RELRUN |
+| Outline | die area at most 25,221 um² | 25,220 um² | RELRUN |
+| Static IR drop per rail | at most 3% of 0.7 V, banks at 3.9 and 2.8 mW | 2.20% (15.4 mV) | RELRUN |
+| Idle standard-cell power | at most 15% of full load | 9.6% (1.66 of 17.15 mW) | own check, RELRUN |
+| Quarter-load standard-cell power | at most 40% of full load | 38.8% (6.65 mW) | own check, RELRUN |
+| Flops behind clock gates | at least 90% | 96.2% (8,952 of 9,303) | own check, RELRUN |
+| SLVT cells | at most 28% | 1.8% (746 of 41,222), 0.009 mW of leakage | own check, RELRUN |
+| Full-load power, banks included | reported | 72.97 mW (release 1.1: 65.56 mW) | RELRUN |
+| Cells | ceiling 100,000 (plan about 50,000) | 34,331 synthesized, 41,222 routed | RELRUN |
+| Scan | 16 chains within 5% | 580 to 581 flops, shift passes on every chain | own check, RELRUN |
+| Unknown control outputs after reset | none | none of 5,587 samples | own check, RELRUN |
+| Coverage | 90% of lines and branches | 100% lines, 99.76% branches | RELRUN |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | RELRUN |
+| Hand-off views | rebuilt unchanged | abstract and outline equal to release 1.0's, models equal to `views/1250/` | RELRUN |
+
+The grade's threshold flavours (`make grade-outputs`, `vt-picture`: RVT
+grey-blue, LVT orange, SLVT red) and how its time was found are in run
+r10's record.
 
 ### Release 1.1, the ECO's layout
+
+Release 1.1 is tag `v1.1`, commit 8b1bdb4. Its release run r09 built it
+from a clean checkout and gave SIGNOFF PASS with `--release` (31 checks,
+`frozen` included, nothing pending), and every own check passed on it. The
+release run RELRUN rebuilt the same layout (same DEF checksum) and passed
+again with `--release`. `make eco-outputs` builds it and its views into
+`build/carmanah_mas_clip/`, and `signoff run signoff/carmanah_mas_clip.toml`
+signs it off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -61,8 +94,8 @@ below come from that run, whose layouts equal those of the recorded run r08
 
 Release 1.0 is tag `v1.0`, commit 898a6f8. Its release run r07 built it
 from a clean checkout and gave SIGNOFF PASS with `--release` (30 checks,
-nothing pending), and every own check passed on the same layout. Run r08
-and the release run r09 rebuilt the same layout (same DEF checksum) and
+nothing pending), and every own check passed on the same layout. Runs r08
+to RELRUN rebuilt the same layout (same DEF checksum), and the release runs
 passed again with `--release`. `make final gds views` builds release 1.0's
 layout and views into `build/carmanah_mas/`, and `signoff run
 signoff/carmanah_mas.toml` signs it off; `git checkout v1.0` gives its
@@ -92,23 +125,25 @@ in the flow settings and in the specification's limits.
 ## Closed
 
 The specification, interface note, integration notes, review table (R1 to
-R30) and protocol models; the reference model and the testbench (twelve
+R38) and protocol models; the reference model and the testbench (twelve
 runs, with port-timing, fabric-model and test-mode checks, and the output
 range's cases from release 1.1); the RTL, frozen at commit edbc37e for
-release 1.0 and patched by `eco/rtl.patch` for release 1.1; synthesis,
-scan, floorplan at the frozen outline, power grid, clock tree, routing and
-GDS; the ECO of release 1.1 on release 1.0's final database; the hand-off
-views of both releases with their check and bad cases; every sign-off check
-and every own check (scan shift, reset four-state, power ratios, gating and
-SLVT shares) on both layouts.
+release 1.0 and patched by `eco/rtl.patch` for release 1.1 and the grade;
+synthesis, scan, floorplan at the frozen outline, power grid, clock tree,
+routing and GDS; the ECO of release 1.1 on release 1.0's final database;
+the 1.25 GHz grade, laid out from synthesis at 800 ps with release 1.0's
+pins, its timing plan reviewed (R31 to R38); the hand-off views of all
+three layouts with their check and bad cases; every sign-off check and
+every own check (scan shift, reset four-state, power ratios, gating and
+SLVT shares) on all three layouts.
 
 ## Open, misses and weaknesses
 
 - The sign-off's DRC runs its deck on 55 of the die's 273 windows in a
-  run. On the layout of the release, DRC alone also passed six other
+  run. On the layout of release 1.0, DRC alone also passed six other
   draws (`--seed 4` to `--seed 9`), as did two draws on the layout of run
-  r05 (`--seed 2` and `--seed 3`). The draws are random and may overlap, so
-  windows that no run drew were not checked.
+  r05 (`--seed 2` and `--seed 3`). DRCSEEDS The draws are random and may
+  overlap, so windows that no run drew were not checked.
 - The banks are empty black boxes in the GDS, since the kit's memories
   have no drawn view. Their abstract holds M4 pin squares 24 nm from its
   own rails, under the deck's 40 nm: the top that streams their layout in
@@ -118,11 +153,20 @@ SLVT shares) on both layouts.
   24 mW that sign-off adds) are estimates.
 - The timing models carry no derates and leave out exceptions that end
   inside the block (see the integration notes).
-- Setup margin on `clk` is 33.0 ps at the slow corner (3.7% of the
-  period); 304 endpoints lie within 100 ps of failing, most of them in the
-  vertical filter and the temporal blend.
+- Setup margin on `clk` is 33.0 ps at the slow corner for releases 1.0 and
+  1.1 (3.7% of the period) and 26.9 ps for the grade (3.4% of 800 ps).
+  In the grade 579 endpoints lie within 100 ps of failing, most of them in
+  the temporal blend and the vertical filter. The grade's worst port is
+  `out_ready` with 52.3 ps, since it ends on a clock gate's enable.
 - Quarter-load power is 38.6% of full load in the own check and 39.4% on
-  the extracted parasitics of the power report, close to the 40% limit.
+  the extracted parasitics of the power report for release 1.1, and 38.8%
+  and 39.4% for the grade, close to the 40% limit.
+- The grade's bank read paths keep 113.1 ps at the slow corner on the
+  banks' typical view derated by 10%; with the banks derated by 1.45 (as
+  the kit's flops slow down) they keep 36.8 ps. Both are estimates.
+- The grade's floorplan drop run loads the cells at the grade's measured
+  17.9 mW; with release 1.0's older 22.3 mW scaled to 1.25 GHz it would
+  read 2.57% against its own 2.5% bar (sign-off reads 2.20% against 3%).
 - The testbench's port-timing assertion allows 0.1 ns after a clock edge,
   and near two close compute resets it allows two restarts. Its guard that
   keeps reset edges off the `fclk` edges counts whole nanoseconds in the
@@ -164,21 +208,31 @@ Release 1.1's views come from `make eco-outputs` into
 outline equal release 1.0's, and its timing models are kept in
 `views/clip/` (`make eco-views-commit`).
 
+The grade's views come from `make grade-outputs` into
+`build/carmanah_mas_1250/views/`, with the same names. Its abstract and
+outline equal release 1.0's, and its timing models, at 800 ps, are kept in
+`views/1250/` (`make grade-views-commit`).
+
 ## Using it
 
 `make ci` is the test command: the testbench with coverage and mutants
-through sign-off, release 1.1's patched testbench with coverage, the flow
-through global placement with the floorplan check and its bad cases,
-equivalence of the flow's last netlist with the RTL, and the early
-constraint check on the placed layout (about 8 minutes). `make signoff`
-builds every stage to the GDS and the hand-off views of release 1.0, then
-the ECO of release 1.1 and its views, and runs the whole sign-off and the
-own checks on each layout (about an hour; `SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`). `make eco` alone makes the ECO's final database from
-release 1.0's, `make eco-outputs` its GDS, views and pictures, and `make
-eco-checks` the own checks on it. `make paths` reports the worst paths by mode
-and corner. `make model` runs the protocol models (needs the Debian package
-`rumur`; outside CI).
+through sign-off, release 1.1's patched testbench with coverage, the grade's
+bench at 800 ps with coverage, and for release 1.0 and for the grade the
+flow through global placement with the floorplan check (and its bad cases
+on release 1.0), equivalence of the flow's last netlist with the RTL, and
+the early constraint check on the placed layout (about CITIME minutes).
+`make signoff` builds every stage to the GDS and the hand-off views of
+release 1.0, the ECO of release 1.1 and the grade, and runs the whole
+sign-off and the own checks on each layout (about RUNTIME;
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
+`GRADE_SIGNOFF_FLAGS` sets the grade's flags apart). `make eco` alone makes
+the ECO's final database from release 1.0's, `make eco-outputs` its GDS,
+views and pictures, and `make eco-checks` the own checks on it; `make
+grade`, `make grade-outputs` and `make grade-checks` do the same for the
+grade. `make paths` (and `make grade-paths`) reports the worst paths by mode
+and corner, and `make grade-paths-stage PATHS_STAGE=scan_stitch` those of an
+earlier stage by unit. `make model` runs the protocol models (needs the
+Debian package `rumur`; outside CI).
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS counts. The synthesis, place-and-route, simulation and
@@ -193,11 +247,11 @@ equivalence tools, their versions and the step each runs are listed in
 | `tb/` | reference model and testbench |
 | `eco/` | release 1.1: RTL and bench patches, the patch logic, the ECO scripts and their make include |
 | `models/` | behavioural model of the 128x64 bank macro |
-| `constraints/` | timing constraints by mode |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS and view scripts |
-| `views/` | the released abstract, outline and timing models (generated by `make views-commit`), release 1.1's models in `views/clip/` |
+| `constraints/` | timing constraints by mode, the grade's functional constraints at 800 ps |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS and view scripts; the grade's settings and make include |
+| `views/` | the released abstract, outline and timing models (generated by `make views-commit`), release 1.1's models in `views/clip/`, the grade's in `views/1250/` |
 | `tools/` | tool commands, synthesis script, equivalence job |
-| `signoff/` | sign-off configurations of release 1.0 and of the ECO, the specification's limits, bump feed points |
+| `signoff/` | sign-off configurations of release 1.0, of the ECO and of the grade, the specification's limits, bump feed points |
 | `model/` | protocol models |
 | `scripts/` | own checks and the power report |
 | `doc/` | specification, interface note, integration notes, review table |
