@@ -908,8 +908,9 @@ setup 31 to 34 ps.
   synchronized reset, so their paths run from the synchronizer's second
   flop through the reset's buffer tree and one gate to the pin. For
   ``cmd_ready`` that is about 320 ps from the flop's clock pin, of 418 ps.
-- ``out_data`` and the command data come straight from or into registers,
-  and the fill and credit ports keep their 570 ps as before.
+- ``out_data`` comes straight from the output register, and the command
+  data reach the queue entries through their write selects. The fill and
+  credit ports keep their 570 ps as before.
 
 The gates' early clock shows only after the tree, so the grade's port
 slack is read on the routed layout, not at placement. The pins are release
