@@ -925,8 +925,50 @@ inputs with 77.8 ps.
 Reading at 800 ps
 -----------------
 
-We first synthesized and placed release 1.1's RTL at 800 ps with the flow
-as it was, and read the paths by unit at global placement (slow corner,
+We started from release 1.1's layout, timed at 800 ps on its own SPEF
+(slow corner, ``func``). Of its endpoints, 247 fail and 1,414 lie within
+100 ps. Every failing path is cell delay, as at 888.8 ps, where the same
+paths kept 26.5 ps and more:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capturing unit
+     - Failing at 800 ps
+     - Worst slack at 800 ps, ps
+     - Worst path, cells and wires, ps
+   * - ``u_motion`` (``md1_partial`` to ``md2_k``)
+     - 25
+     - -62.3
+     - 709.6 and 1.5
+   * - ``u_vfilter``
+     - 100
+     - -56.0
+     - 703.2 and 1.7
+   * - ``u_coord``
+     - 8
+     - -51.2
+     - 652.8 and 2.0
+   * - ``u_vtblend``
+     - 80
+     - -46.1
+     - 716.5 and 10.6
+   * - ``u_hfilter``
+     - 22
+     - -32.0
+     - 582.6 and 4.9
+   * - ``u_outq`` (``clip_low_q[3]`` to ``out_data[1]``)
+     - 5
+     - -21.7
+     - 601.8 and 14.3
+   * - other units
+     - 7
+     - -24.5
+     - 
+
+Release 1.1 was synthesized for 888.8 ps, so its deep logic was built no
+faster than that clock needed. We then synthesized and placed release 1.1's
+RTL at 800 ps with the flow as it was, and read the paths by unit at global placement (slow corner,
 ideal clocks, estimated wires; ``make grade-paths-stage
 PATHS_STAGE=scan_stitch``). With the pins placed by connectivity, 4
 endpoints failed, by 13.9 ps at most (TNS -22.5 ps), and 601 lay within
@@ -1024,7 +1066,27 @@ libraries' figures and about 0.08 mW in the power report, which takes the
 extracted quarter-load share to about 39.8%. The budget is therefore set in
 leakage, counted as the sum of the typical-corner library figures of the
 placed cells (the flavour picture's table): at most 0.05 mW above release
-1.1's 0.023 mW.
+1.1's 0.023 mW. By unit, SLVT cells may make up at most 5% of the cells of
+the units whose paths failed at 800 ps on release 1.1's layout, and 3%
+elsewhere. At the grade's mean of 11.5 nW a cell, that caps the SLVT
+leakage at about 0.017 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Units
+     - SLVT cap
+     - Cap, cells and leakage
+     - Run r10
+   * - motion and blend, filters, command, address and coordinate
+     - 5%
+     - 639 cells, 7.3 uW
+     - 270 cells, 2.3 uW
+   * - tile directory and scheduler, operand select, coefficients, output
+       queue, fill and credit FIFOs, clock tree and resets
+     - 3%
+     - 853 cells, 9.8 uW
+     - 475 cells, 6.3 uW
 
 Expected figures
 ----------------

@@ -57,6 +57,16 @@ grade-views-commit: grade-outputs
 grade-bench: $(GRADE_DESIGN)
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out build/signoff-grade-bench
 
+# START
+# Release 1.1's final layout timed at the grade's period on its own SPEF, by unit: where the time must be found.
+.PHONY: grade-start-paths
+grade-start-paths: eco-outputs
+	@mkdir -p $(GRADE_BUILD)/start
+	$(FLOW_ENV) DESIGN_BUILD=$(ECO_BUILD) FUNC_SDC=$(GRADE_FUNC_SDC) PATHS_OUT=$(GRADE_BUILD)/start PATHS_MODE=func \
+	  PATHS_CORNER=slow $(PNR) $(FLOW_SCRIPTS)/paths.tcl > $(GRADE_BUILD)/start/paths.log 2>&1 \
+	  || { tail -20 $(GRADE_BUILD)/start/paths.log; exit 1; }
+	@cat $(GRADE_BUILD)/start/func_slow.txt
+
 # Constraints and taps on the grade's placed layout.
 grade-early: grade-place
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --early $(GRADE_BUILD)/scan_stitch/$(TOP).def \

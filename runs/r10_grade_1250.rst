@@ -21,6 +21,32 @@ south edge under the notch's corner, and the command, address and
 coordinate logic (blue) sits further north, next to the tile directory.
 The fill ports keep 229 ps of their budget and the command ports 75 ps.
 
+Start
+-----
+
+Release 1.1's final layout, timed at 800 ps on its own SPEF with the
+grade's constraints (``make grade-start-paths``), is where the grade's time
+had to be found. Slow corner, ``func``, slack in ps:
+
+::
+
+    setup endpoints under 100 ps of slack: u_operand 279 u_vtblend 260 u_vfilter 197 u_outq 186 u_banksched 123 u_agen 95 u_coeff 74 u_hfilter 48 u_coord 45 u_motion 34 - 31 u_fill 22 u_tiledir 18 u_cmd 2
+    unit  u_motion          25    34    -62.3  cells  709.6 wires   1.5  from u_motion.md1_partial[2][2]$_DFFE_PP_/QN
+    unit  u_vfilter        100   197    -56.0  cells  703.2 wires   1.7  from u_vtblend.mb_rows[17]$_DFFE_PP_/QN
+    unit  u_coord            8    45    -51.2  cells  652.8 wires   2.0  from u_cmd.width_m1_q[2]$_SDFFE_PP0P_/QN
+    unit  u_vtblend         80   260    -46.1  cells  716.5 wires  10.6  from u_motion.md2_k[0]$_DFFE_PP_/QN
+    unit  u_hfilter         22    48    -32.0  cells  582.6 wires   4.9  from u_coeff.v2_horz_digits[33]$_DFFE_PP_/QN
+    unit  -                  3    31    -24.5  cells  516.5 wires  10.9  from u_banksched.tc_q[16]$_DFFE_PP_/QN
+    unit  u_outq             5   186    -21.7  cells  601.8 wires  14.3  from u_cmd.clip_low_q[3]$_SDFFE_PP0P_/QN
+    bank  bank_read    setup slack    74.7  hold slack    88.0
+    port  command_in   setup slack    38.9  hold slack    33.8
+    port  output_in    setup slack    39.3  hold slack    48.2
+
+247 endpoints fail, by 62.3 ps at most, all on cell delay and none through
+a bank; the output range's path reads -21.7 ps, as expected from its
+67.1 ps at 888.8 ps. Since release 1.1 was synthesized for 888.8 ps, the
+first step was to synthesize for 800 ps and place with the flow as it was.
+
 Three builds
 ------------
 
@@ -258,7 +284,8 @@ The whole sign-off on build B (working build, commit 3ff5b51's layout):
             error run: runs/signoff.csv has no row for carmanah_mas_1250: run once with --record, and commit it
     SIGNOFF FAIL carmanah_mas_1250 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
 
-Sign-off read setup +26.9 ps at the slow corner and hold +11.6 ps at the
+DRC alone on the same layout also passed three other draws of 55 windows
+(``--seed 2`` to ``--seed 4``). Sign-off read setup +26.9 ps at the slow corner and hold +11.6 ps at the
 fast one, static drop 2.20% (15.4 mV), 0 DRC violations on its draw of 55
 windows, mutants 30 of 30 and 20 of 20, coverage 100% of lines and 99.76%
 of branches, throughput 87.8% and latency 17 cycles at 800 ps. The record

@@ -4,7 +4,7 @@ set design $::env(DESIGN)
 set build $::env(DESIGN_BUILD)
 set corner $::env(PATHS_CORNER)
 set mode $::env(PATHS_MODE)
-set out $build/paths
+set out [expr {[info exists ::env(PATHS_OUT)] ? $::env(PATHS_OUT) : "$build/paths"}]
 file mkdir $out
 
 # LIBRARIES AND LAYOUT
@@ -31,7 +31,7 @@ if {$stage eq "final"} {
   estimate_parasitics -placement
 }
 read_sdc [expr {$mode eq "func" ? $::env(FUNC_SDC) : $::env(SHIFT_SDC)}]
-if {$stage ne "final"} {
+if {$stage ne "final" && ![info exists ::env(PATHS_OUT)]} {
   set out $build/paths/$stage
   file mkdir $out
 }

@@ -142,8 +142,9 @@ SLVT shares) on all three layouts.
 - The sign-off's DRC runs its deck on 55 of the die's 273 windows in a
   run. On the layout of release 1.0, DRC alone also passed six other
   draws (`--seed 4` to `--seed 9`), as did two draws on the layout of run
-  r05 (`--seed 2` and `--seed 3`). DRCSEEDS The draws are random and may
-  overlap, so windows that no run drew were not checked.
+  r05 (`--seed 2` and `--seed 3`). On the grade's layout of run r10, DRC
+  alone passed three other draws (`--seed 2` to `--seed 4`). The draws are
+  random and may overlap, so windows that no run drew were not checked.
 - The banks are empty black boxes in the GDS, since the kit's memories
   have no drawn view. Their abstract holds M4 pin squares 24 nm from its
   own rails, under the deck's 40 nm: the top that streams their layout in
