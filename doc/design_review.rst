@@ -428,3 +428,23 @@ run.
        fail (about 1.62).
      - the path report's bank lines, and its run with the banks derated by
        1.45 (run r10)
+
+The review of the grade's timing plan also worked these cases on the layout
+of run r10, and they held:
+
+- The power ratios against SLVT leakage: 9.6% and 38.8% in the own check,
+  10.6% and 39.4% in the extracted report. The quarter-load share would
+  reach 40% only with about 85% (own check) or 46% (report) of the cells
+  in SLVT, both over the 28% bar.
+- Hold at the fast corner: the worst is 11.7 ps, a scan link from an SLVT
+  flop; of the 819 ends under 15 ps all but one are scan links, and the
+  worst functional path keeps 14.9 ps.
+- The ports with release 1.0's pins: worst setup 52.5 ps (``out_ready``),
+  worst hold 20.9 ps (``cmd_data[31]``).
+- The banks at the fast corner: their pins keep 21.8 ps of hold over the
+  model's own 50 ps.
+- The operand bus around the notch's corner: the worst path from the
+  operand registers into the motion stage keeps 29.6 ps with 1.7 ps of
+  wire, and wires are 0.6% to 3.4% of those paths.
+- The crossing bound: the worst fill-word crossing arrives at 530.7 ps
+  against 766 ps.
