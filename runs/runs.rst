@@ -125,5 +125,16 @@ Utilization is over the L-shaped core.
      - 41,222 / 6,797 um2, 47.3% of rows
      - `r10_grade_1250.rst <r10_grade_1250.rst>`_
 
+   * - r11
+     - dc82d4e
+     - release 1.0, the ECO of release 1.1 and the 1.25 GHz grade from a clean checkout, GDS and views, whole sign-off of all three, recorded, SIGNOFF PASS on each
+     - +26.9 (sign-off, grade)
+     - 0
+     - +11.6 (sign-off, grade)
+     - 0
+     - 0 router, 0 deck markers
+     - 41,222 / 6,797 um2, 47.3% of rows (grade)
+     - `r11_record_1_2.rst <r11_record_1_2.rst>`_
+
 ``signoff.csv`` holds the figures that the sign-off command recorded on the
 last whole run (``make signoff SIGNOFF_FLAGS=--record``).

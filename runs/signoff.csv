@@ -14,6 +14,21 @@ carmanah_mas,setup_slack_ns,0.032994
 carmanah_mas,synth_cells,33690
 carmanah_mas,timed_endpoints,48198
 carmanah_mas,wire_length_um,270438
+carmanah_mas_1250,bench_cmd_latency_cycles,17
+carmanah_mas_1250,bench_throughput_pct,87.8
+carmanah_mas_1250,cell_area_um2,6796.85
+carmanah_mas_1250,core_area_um2,24520.1
+carmanah_mas_1250,die_area_um2,25220.5
+carmanah_mas_1250,excepted_endpoints,272
+carmanah_mas_1250,exceptions,21
+carmanah_mas_1250,hold_slack_ns,0.01161
+carmanah_mas_1250,max_delays_ns,0.8
+carmanah_mas_1250,period_ns,0.8
+carmanah_mas_1250,power_mw,72.9682
+carmanah_mas_1250,setup_slack_ns,0.026939
+carmanah_mas_1250,synth_cells,34331
+carmanah_mas_1250,timed_endpoints,48301
+carmanah_mas_1250,wire_length_um,288273
 carmanah_mas_clip,bench_cmd_latency_cycles,17
 carmanah_mas_clip,bench_throughput_pct,87.8
 carmanah_mas_clip,cell_area_um2,6777.22
