@@ -6,8 +6,8 @@ flow carries the fix. R1 to R17 come from reviews of the plan and of the
 protocol, R18 to R22 from a reading of the landed layout, constraints and
 records, R23 to R30 from a reading of the output range of release 1.1 and
 its ECO, R31 to R34 from a reading of the 1.25 GHz grade's job, and R35 to
-R38 from a review of the grade's timing plan, whose reviewer worked its
-cases on the layout of run r10. Bench runs are those of the
+R38 from a review of the grade's timing plan, which worked its cases on
+the layout of run r10. Bench runs are those of the
 specification's verification plan.
 
 .. list-table::
