@@ -136,5 +136,16 @@ Utilization is over the L-shaped core.
      - 41,222 / 6,797 um2, 47.3% of rows (grade)
      - `r11_record_1_2.rst <r11_record_1_2.rst>`_
 
+   * - r12
+     - 6f7be7d (v1.2)
+     - release: all three layouts from a clean checkout, whole sign-off of all three with ``--release``, SIGNOFF PASS on each
+     - +26.9 (sign-off, grade)
+     - 0
+     - +11.6 (sign-off, grade)
+     - 0
+     - 0 router, 0 deck markers
+     - 41,222 / 6,797 um2, 47.3% of rows (grade)
+     - `r12_release_1_2.rst <r12_release_1_2.rst>`_
+
 ``signoff.csv`` holds the figures that the sign-off command recorded on the
 last whole run (``make signoff SIGNOFF_FLAGS=--record``).

@@ -8,7 +8,7 @@ motion-adaptive blend, and filters the result with a 32-phase polyphase
 kernel. It is hardened on ASAP7 as one flat L-shaped block, at 1.125 GHz
 (releases 1.0 and 1.1) and at 1.25 GHz (the grade of release 1.2).
 
-![Placement by unit, the 1.25 GHz grade (runs r10 to r11)](runs/r10_units.png)
+![Placement by unit, the 1.25 GHz grade (runs r10 to r12)](runs/r10_units.png)
 
 Cells by unit: command, address and coordinate blue; tile directory and
 scheduler orange; operand select green; motion and blend red; filters
@@ -22,37 +22,38 @@ synthesis in release 1.0's outline, pins and abstract, so that the chip can
 place either grade in the same spot. Release 1.1 added a programmable
 output range (register `CLIP`) as an ECO on release 1.0's layout. Both
 earlier releases stay buildable as they were: `make` rebuilds release 1.0's
-routed DEF (sha256 `40803ae4...cfd6`, as in runs r06 to r11) and the
-ECO's (sha256 `5db84386...0329`, as in runs r08 to r11) unchanged.
+routed DEF (sha256 `40803ae4...cfd6`, as in runs r06 to r12) and the
+ECO's (sha256 `5db84386...0329`, as in runs r08 to r12) unchanged.
 
-This is **release 1.2** (tag `v1.2`). The recorded run r11 built all three
-layouts from a clean checkout of commit dc82d4e and gave SIGNOFF PASS on
-each (`--record`, nothing pending), and every own check passed on all three
-layouts. The figures below come from that run; the release run with
-`--release` is made on the tagged commit.
+This is **release 1.2** (tag `v1.2`, commit 6f7be7d). The release run r12
+built all three layouts from a clean checkout of it and gave SIGNOFF PASS
+with `--release` on each (30 checks for the grade, 31 for the ECO's layout,
+30 for release 1.0's), nothing pending, and every own check passed on all
+three layouts. The figures below come from that run, whose layouts equal
+those of the recorded run r11 (same DEF checksums).
 
 ### Release 1.2, the 1.25 GHz grade
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r11 |
-| Setup and hold, both modes, slow/typical/fast | positive at 800 ps | setup +26.9 ps (slow), hold +11.6 ps (fast) | r11 |
-| Sustained throughput, 30 degrees, fills running | at least 75% | 87.8% at 800 ps | bench `workload`, r11 |
-| Command to output | at most 19 cycles | 17 | bench `latency`, r11 |
-| Outline, pins and abstract | release 1.0's | abstract and outline equal to release 1.0's committed ones | `rebuilt`, r11 |
-| Outline | die area at most 25,221 um² | 25,220 um² | r11 |
-| Static IR drop per rail | at most 3% of 0.7 V, banks at 3.9 and 2.8 mW | 2.20% (15.4 mV) | r11 |
-| Idle standard-cell power | at most 15% of full load | 9.6% (1.66 of 17.15 mW) | own check, r11 |
-| Quarter-load standard-cell power | at most 40% of full load | 38.8% (6.65 mW) | own check, r11 |
-| Flops behind clock gates | at least 90% | 96.2% (8,952 of 9,303) | own check, r11 |
-| SLVT cells | at most 28% | 1.8% (746 of 41,222), 0.009 of 0.031 mW of leakage (LVT 28%, 0.017 mW) | own check, r11 |
-| Full-load power, banks included | reported | 72.97 mW (release 1.1: 65.56 mW) | r11 |
-| Cells | ceiling 100,000 (plan about 50,000) | 34,331 synthesized, 41,222 routed | r11 |
-| Scan | 16 chains within 5% | 580 to 581 flops, shift passes on every chain | own check, r11 |
-| Unknown control outputs after reset | none | none of 5,587 samples | own check, r11 |
-| Coverage | 90% of lines and branches | 100% lines, 99.76% branches | r11 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r11 |
-| Hand-off views | rebuilt unchanged | abstract and outline equal to release 1.0's, models equal to `views/1250/` | r11 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks | r12 |
+| Setup and hold, both modes, slow/typical/fast | positive at 800 ps | setup +26.9 ps (slow), hold +11.6 ps (fast) | r12 |
+| Sustained throughput, 30 degrees, fills running | at least 75% | 87.8% at 800 ps | bench `workload`, r12 |
+| Command to output | at most 19 cycles | 17 | bench `latency`, r12 |
+| Outline, pins and abstract | release 1.0's | abstract and outline equal to release 1.0's committed ones | `rebuilt`, r12 |
+| Outline | die area at most 25,221 um² | 25,220 um² | r12 |
+| Static IR drop per rail | at most 3% of 0.7 V, banks at 3.9 and 2.8 mW | 2.20% (15.4 mV) | r12 |
+| Idle standard-cell power | at most 15% of full load | 9.6% (1.66 of 17.15 mW) | own check, r12 |
+| Quarter-load standard-cell power | at most 40% of full load | 38.8% (6.65 mW) | own check, r12 |
+| Flops behind clock gates | at least 90% | 96.2% (8,952 of 9,303) | own check, r12 |
+| SLVT cells | at most 28% | 1.8% (746 of 41,222), 0.009 of 0.031 mW of leakage (LVT 28%, 0.017 mW) | own check, r12 |
+| Full-load power, banks included | reported | 72.97 mW (release 1.1: 65.56 mW) | r12 |
+| Cells | ceiling 100,000 (plan about 50,000) | 34,331 synthesized, 41,222 routed | r12 |
+| Scan | 16 chains within 5% | 580 to 581 flops, shift passes on every chain | own check, r12 |
+| Unknown control outputs after reset | none | none of 5,587 samples | own check, r12 |
+| Coverage | 90% of lines and branches | 100% lines, 99.76% branches | r12 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | r12 |
+| Hand-off views | rebuilt unchanged | abstract and outline equal to release 1.0's, models equal to `views/1250/` | r12 |
 
 The grade's threshold flavours (`make grade-outputs`, `vt-picture`: RVT
 grey-blue, LVT orange, SLVT red) and how its time was found are in run
@@ -63,8 +64,8 @@ r10's record.
 Release 1.1 is tag `v1.1`, commit 8b1bdb4. Its release run r09 built it
 from a clean checkout and gave SIGNOFF PASS with `--release` (31 checks,
 `frozen` included, nothing pending), and every own check passed on it. The
-recorded run r11 rebuilt the same layout (same DEF checksum) and passed
-again. `make eco-outputs` builds it and its views into
+runs r11 and r12 rebuilt the same layout (same DEF checksum) and passed
+again, r12 with `--release`. `make eco-outputs` builds it and its views into
 `build/carmanah_mas_clip/`, and `signoff run signoff/carmanah_mas_clip.toml`
 signs it off.
 
@@ -96,8 +97,8 @@ signs it off.
 Release 1.0 is tag `v1.0`, commit 898a6f8. Its release run r07 built it
 from a clean checkout and gave SIGNOFF PASS with `--release` (30 checks,
 nothing pending), and every own check passed on the same layout. Runs r08
-to r11 rebuilt the same layout (same DEF checksum) and passed again, r09
-with `--release`. `make final gds views` builds release 1.0's
+to r12 rebuilt the same layout (same DEF checksum) and passed again, r09
+and r12 with `--release`. `make final gds views` builds release 1.0's
 layout and views into `build/carmanah_mas/`, and `signoff run
 signoff/carmanah_mas.toml` signs it off; `git checkout v1.0` gives its
 sources and documents as released. The RTL is
