@@ -153,13 +153,15 @@ SLVT shares) on all three layouts.
   must judge that.
 - The banks have typical-corner models only, so their timing at the slow
   and fast corners and their power (25.3 mW from the models, plus the
-  24 mW that sign-off adds) are estimates.
+  24 mW that sign-off adds, and for the grade 28.3 mW plus 26.8 mW) are
+  estimates.
 - The timing models carry no derates and leave out exceptions that end
   inside the block (see the integration notes).
 - Setup margin on `clk` is 33.0 ps at the slow corner for releases 1.0 and
   1.1 (3.7% of the period) and 26.9 ps for the grade (3.4% of 800 ps).
-  In the grade 579 endpoints lie within 100 ps of failing, most of them in
-  the temporal blend and the vertical filter. The grade's worst port is
+  In the grade 579 endpoints lie within 100 ps of failing in the flow's own
+  path report (`make grade-paths`), most of them in the temporal blend and
+  the vertical filter. The grade's worst port is
   `out_ready` with 52.3 ps, since it ends on a clock gate's enable.
 - Quarter-load power is 38.6% of full load in the own check and 39.4% on
   the extracted parasitics of the power report for release 1.1, and 38.8%
