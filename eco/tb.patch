@@ -1,5 +1,5 @@
 diff --git a/tb/carmanah_mas_tb.sv b/tb/carmanah_mas_tb.sv
-index 63b6263..a940a76 100644
+index 991c065..b34f1dd 100644
 --- a/tb/carmanah_mas_tb.sv
 +++ b/tb/carmanah_mas_tb.sv
 @@ -18,6 +18,12 @@ module carmanah_mas_tb;
@@ -15,7 +15,7 @@ index 63b6263..a940a76 100644
  
    // slot states seen by the fabric
    localparam int SLOT_UNKNOWN = 0;
-@@ -177,6 +183,9 @@ module carmanah_mas_tb;
+@@ -240,6 +246,9 @@ module carmanah_mas_tb;
    logic [31:0] expect_y [$];
    int          words_checked = 0;
    logic [15:0] blind_word [$];
@@ -25,7 +25,7 @@ index 63b6263..a940a76 100644
  
    logic [63:0] model_queue [$];
    int          renders_pushed = 0;
-@@ -246,6 +255,10 @@ module carmanah_mas_tb;
+@@ -311,6 +320,10 @@ module carmanah_mas_tb;
            push_command(coefficient_word(1'b0, p, random_taps()));
            push_command(coefficient_word(1'b1, p, random_taps()));
          end
@@ -36,7 +36,7 @@ index 63b6263..a940a76 100644
          default: begin
            push_command(coefficient_word(1'b0, p, catmull_rom_taps(p, 420)));
            push_command(coefficient_word(1'b1, p, catmull_rom_taps(p, 330)));
-@@ -308,6 +321,8 @@ module carmanah_mas_tb;
+@@ -373,6 +386,8 @@ module carmanah_mas_tb;
        render_tile[index][n] = tile_list[n];
      render_lost[index] = 1'b0;
      render_version[index] = picture_version;
@@ -45,7 +45,7 @@ index 63b6263..a940a76 100644
      render_first_cycle[index] = -1;
      render_last_cycle[index] = -1;
      render_pixels = width * height;
-@@ -317,6 +332,7 @@ module carmanah_mas_tb;
+@@ -382,6 +397,7 @@ module carmanah_mas_tb;
        y = pixel_y(n % render_width, n / render_width);
        count_edge_rows(y);
        expect_word.push_back(output_word(x, y, n == render_pixels - 1));
@@ -53,7 +53,7 @@ index 63b6263..a940a76 100644
        expect_render.push_back(index);
        expect_pixel.push_back((n / render_width) * 32 + n % render_width);
        expect_x.push_back(x);
-@@ -440,6 +456,69 @@ module carmanah_mas_tb;
+@@ -505,6 +521,69 @@ module carmanah_mas_tb;
    int          cmd_gap_percent = 0;
    int unsigned cmd_random = 32'h0000_4c31;
    int          fabric_quiet = 0;
@@ -123,7 +123,7 @@ index 63b6263..a940a76 100644
  
    function automatic bit gate_open(int gate, longint at);
      case (gate)
-@@ -461,6 +540,9 @@ module carmanah_mas_tb;
+@@ -526,6 +605,9 @@ module carmanah_mas_tb;
          fail("command accepted while rst_n is low");
        if (cmd_data[63:60] == 4'd1)
          renders_accepted++;
@@ -133,7 +133,7 @@ index 63b6263..a940a76 100644
        if (cmd_measure)
          measure_accept = cycle;
        progress_cycle = cycle;
-@@ -470,8 +552,9 @@ module carmanah_mas_tb;
+@@ -535,8 +617,9 @@ module carmanah_mas_tb;
      if (!rst_n) begin
        // A word waits on the port through the reset.
        present = 1'b1;
@@ -144,7 +144,7 @@ index 63b6263..a940a76 100644
      end else if (!present && command_word.size() > 0 && gate_open(command_gate[0], command_time[0])) begin
        cmd_random = xorshift32(cmd_random);
        if (cmd_random % 100 >= cmd_gap_percent) begin
-@@ -521,6 +604,7 @@ module carmanah_mas_tb;
+@@ -586,6 +669,7 @@ module carmanah_mas_tb;
    function automatic void take_word(logic [15:0] word);
      int          render;
      int          pixel;
@@ -152,7 +152,7 @@ index 63b6263..a940a76 100644
      logic [15:0] want;
      if (expect_word.size() == 0) begin
        fail($sformatf("output word %h when none is expected", word));
-@@ -529,6 +613,9 @@ module carmanah_mas_tb;
+@@ -594,6 +678,9 @@ module carmanah_mas_tb;
      want = expect_word.pop_front();
      render = expect_render.pop_front();
      pixel = expect_pixel.pop_front();
@@ -162,7 +162,7 @@ index 63b6263..a940a76 100644
      if (render_blind[render])
        blind_word.push_back(word);
      else if (word !== want)
-@@ -1255,6 +1342,7 @@ module carmanah_mas_tb;
+@@ -1385,6 +1472,7 @@ module carmanah_mas_tb;
      expect_pixel.delete();
      expect_x.delete();
      expect_y.delete();
@@ -170,7 +170,7 @@ index 63b6263..a940a76 100644
      command_word.delete();
      command_gate.delete();
      command_time.delete();
-@@ -1300,6 +1388,9 @@ module carmanah_mas_tb;
+@@ -1430,6 +1518,9 @@ module carmanah_mas_tb;
      note("rst_n falls");
      lose_renders();
      model_call(5);
@@ -180,7 +180,7 @@ index 63b6263..a940a76 100644
      // The restart of an earlier reset may still leave after this one falls.
      restart_budget = awaiting_restart ? 2 : 1;
    endtask
-@@ -1374,6 +1465,12 @@ module carmanah_mas_tb;
+@@ -1504,6 +1595,12 @@ module carmanah_mas_tb;
               words_checked, render_total, packets_finished, bad_packets_sent, restarts_seen, cycle);
      $display("at most %0d ready cycles from a credit to the last word of its render, %0d output changes away from their clock edge",
               shown_cycles_most, late_changes);
@@ -190,10 +190,10 @@ index 63b6263..a940a76 100644
 +             clip_writes, clip_writes_first, clip_ahead_most);
 +    if (cuts_wanted && words_cut() == 0)
 +      fail("output range: CLIP was written, but no word was cut by the limit");
-     if (errors == 0)
-       $display("BENCH PASS");
-     else
-@@ -1492,6 +1589,8 @@ module carmanah_mas_tb;
+     $display("reset moments: clk quarters %0d %0d %0d %0d, fclk quarters %0d %0d %0d %0d", moment_clk[0], moment_clk[1],
+              moment_clk[2], moment_clk[3], moment_fclk[0], moment_fclk[1], moment_fclk[2], moment_fclk[3]);
+     for (int k = 0; k < 8; k++)
+@@ -1628,6 +1725,8 @@ module carmanah_mas_tb;
    task automatic test_comp_reset();
      int earlier;
      int words;
@@ -202,7 +202,7 @@ index 63b6263..a940a76 100644
      cycle_limit = 150000;
      pictures(256, 192, 1'b0, 1'b0);
      power_on();
-@@ -1540,21 +1639,31 @@ module carmanah_mas_tb;
+@@ -1676,21 +1775,31 @@ module carmanah_mas_tb;
  
      // reset mid-render with fills running, and a fabric that takes three
      // cycles to act on the restart credit
@@ -234,7 +234,7 @@ index 63b6263..a940a76 100644
      if (stale_after_restart != 0)
        fail("bench: no stale header after the restart credit");
      gap_percent = 0;
-@@ -2112,6 +2221,8 @@ module carmanah_mas_tb;
+@@ -2248,6 +2357,8 @@ module carmanah_mas_tb;
    task automatic recovery_cases();
      int earlier;
      int finished;
@@ -243,7 +243,7 @@ index 63b6263..a940a76 100644
      while (!all_slots_free() || packet_active)
        @(posedge clk);
      configure(256, 192, 0, 24, 2, 0);
-@@ -2153,13 +2264,17 @@ module carmanah_mas_tb;
+@@ -2289,13 +2400,17 @@ module carmanah_mas_tb;
      render(16, 8);
      while (!fabric_paused)
        @(posedge clk);
@@ -251,7 +251,7 @@ index 63b6263..a940a76 100644
      earlier = restarts_seen;
      finished = packets_finished;
 +    writes = clip_writes_first;
-+    reset_word = register_word('h09, clip_data(150, 800));
++    reset_word = register_word('h09, clip_data(400, 600));
      compute_reset_begin();
      configure(256, 192, 0, 24, 2, 0);
      seq_map(0.0, 1.0);
@@ -262,7 +262,7 @@ index 63b6263..a940a76 100644
      #(RESET_HOLD);
      compute_reset_end();
      stop_at_beat = 0;
-@@ -2167,6 +2282,10 @@ module carmanah_mas_tb;
+@@ -2303,6 +2418,10 @@ module carmanah_mas_tb;
      if (packets_finished == finished)
        fail("bench: the packet cut at beat 20 was not taken through fill_tlast before the restart");
      wait_done();
@@ -273,7 +273,7 @@ index 63b6263..a940a76 100644
    endtask
  
    // TEST MODE
-@@ -2276,6 +2395,234 @@ module carmanah_mas_tb;
+@@ -2412,6 +2531,234 @@ module carmanah_mas_tb;
      restart_budget = 0;
    endtask
  
@@ -508,7 +508,7 @@ index 63b6263..a940a76 100644
    function automatic void random_configuration_writes();
      int choice;
      int count;
-@@ -2297,8 +2644,45 @@ module carmanah_mas_tb;
+@@ -2469,8 +2816,45 @@ module carmanah_mas_tb;
          end
        endcase
      end
@@ -554,9 +554,9 @@ index 63b6263..a940a76 100644
    task automatic test_config();
      int count;
      int earlier;
-@@ -2314,11 +2698,13 @@ module carmanah_mas_tb;
-       seq_map(angles[random_range(0, 5)], 0.75 + 0.05 * random_range(0, 9));
-       seq_origin(random_range(40, 180) + 0.125 * random_range(0, 7), random_range(30, 140) + 0.25 * random_range(0, 3));
+@@ -2493,11 +2877,13 @@ module carmanah_mas_tb;
+       value[3] = random_range(0, 3);
+       seq_origin(value[0] + 0.125 * value[1], value[2] + 0.25 * value[3]);
        render_fitting(16, 8);
 +      clip_after_render();
        if (n % 4 != 3)
@@ -568,7 +568,7 @@ index 63b6263..a940a76 100644
      inject(PACKET_PASSED, -1, render_total - 1 - base_render);
  
      // still picture, both parities, walked down the field lines
-@@ -2360,6 +2746,8 @@ module carmanah_mas_tb;
+@@ -2539,6 +2925,8 @@ module carmanah_mas_tb;
  
      test_mode_renders();
      picture_changes();
@@ -577,7 +577,7 @@ index 63b6263..a940a76 100644
      finish_run();
    endtask
  
-@@ -2374,6 +2762,8 @@ module carmanah_mas_tb;
+@@ -2554,6 +2942,8 @@ module carmanah_mas_tb;
      int count;
      int words;
      int earlier;
@@ -586,7 +586,7 @@ index 63b6263..a940a76 100644
      real angle;
      real scale;
      real shear;
-@@ -2398,6 +2788,12 @@ module carmanah_mas_tb;
+@@ -2578,6 +2968,12 @@ module carmanah_mas_tb;
      end
      kind = random_range(0, 2);
      configure(width, height, field, level, right_shift, kind);
@@ -599,15 +599,15 @@ index 63b6263..a940a76 100644
      ready_mode = random_range(0, 2);
      gap_percent = random_range(0, 40);
      cmd_gap_percent = random_range(0, 30);
-@@ -2413,6 +2809,7 @@ module carmanah_mas_tb;
-         seq_origin(random_range(-20, width + 20) + random_range(0, 65535) / 65536.0,
-                    random_range(-20, height + 20) + random_range(0, 65535) / 65536.0);
-         render_fitting(random_range(1, 32), random_range(1, 32));
+@@ -2599,6 +2995,7 @@ module carmanah_mas_tb;
+         value[0] = random_range(1, 32);
+         value[1] = random_range(1, 32);
+         render_fitting(value[0], value[1]);
 +        clip_after_render();
          if (random_range(0, 5) == 0)
            random_configuration_writes();
        end
-@@ -2427,6 +2824,9 @@ module carmanah_mas_tb;
+@@ -2613,6 +3010,9 @@ module carmanah_mas_tb;
        earlier = restarts_seen;
        if (random_range(0, 1) == 0) begin
          stale_after_restart = random_range(0, 1);
@@ -617,7 +617,7 @@ index 63b6263..a940a76 100644
          compute_reset_begin();
          #(RESET_HOLD + 0.1 * random_range(0, 60));
          compute_reset_end();
-@@ -2434,8 +2834,17 @@ module carmanah_mas_tb;
+@@ -2620,8 +3020,17 @@ module carmanah_mas_tb;
        end else
          fabric_reset(random_range(0, 8));
        wait_restart(earlier);
@@ -635,7 +635,7 @@ index 63b6263..a940a76 100644
      finish_run();
    endtask
  
-@@ -2448,6 +2857,7 @@ module carmanah_mas_tb;
+@@ -2635,6 +3044,7 @@ module carmanah_mas_tb;
      cmd_random = xorshift32(seed + 17);
      out_random = xorshift32(seed + 29);
      fabric_random = xorshift32(seed + 43);

@@ -12,7 +12,7 @@ module carmanah_mas_tb;
   localparam int LATENCY_BOUND = 19;
   localparam real DRIVE_DELAY = 0.05;
   localparam real RESET_HOLD = 20.0;               // sixteen cycles of fclk, the shortest pulse allowed
-  localparam real PORT_DELAY = 0.1;                // output change allowed after its clock edge
+  localparam real PORT_DELAY = 0.0;                // output change allowed after its clock edge, 0 without delays
   localparam int SHOWN_READY_CYCLES = 200;
   localparam int RETIRE_WINDOW = 126;
   localparam int LOADED_RENDERS = 46;              // renders that read every bank while one fill runs
@@ -100,6 +100,18 @@ module carmanah_mas_tb;
 
   bit     verbose = 1'b0;
 
+  // STIMULUS DIGEST
+  // FNV-1a over what a run drew, so that one seed can be compared between
+  // simulators.
+  int unsigned digest_commands = 32'h811c_9dc5;
+  int unsigned digest_fills = 32'h811c_9dc5;
+  int unsigned digest_ready = 32'h811c_9dc5;
+  int unsigned digest_resets = 32'h811c_9dc5;
+
+  function automatic int unsigned digest_step(int unsigned digest, logic [31:0] word);
+    return (digest ^ word) * 32'h0100_0193;
+  endfunction
+
   function automatic void note(string message);
     if (verbose)
       $display("%0t cycle %0d fcycle %0d: %s", $realtime, cycle, fcycle, message);
@@ -115,44 +127,95 @@ module carmanah_mas_tb;
   endfunction
 
   // CLOCKS
-  real clk_half = 0.4444;
+  real    clk_half = 0.4444;
+  longint clk_half_ps = 444;                       // both simulators round each half period to 1 ps
 
   initial begin
     string text;
     if ($value$plusargs("period_ns=%s", text))
       clk_half = text.atoreal() / 2.0;
+    clk_half_ps = longint'(clk_half * 1000.0);
   end
 
   real clk_rise_time = -1.0;
   real fclk_rise_time = -1.0;
+  real clk_edge_time = -1.0;
+  real fclk_edge_time = -1.0;
+  real reset_edge_time = -1.0;
 
   // Edge times are taken in the process that makes the edge, before any
-  // process that the edge wakes can run.
+  // process that the edge wakes can run. A reset edge in the same time step
+  // as a clock edge is a bench fault, whichever of the two runs first.
   always #(clk_half) begin
     clk = ~clk;
+    clk_edge_time = $realtime;
     if (clk)
       clk_rise_time = $realtime;
+    if ($realtime == reset_edge_time)
+      fail("bench: a reset edge in the time step of a clk edge");
   end
 
   always #(FCLK_HALF) begin
     fclk = ~fclk;
+    fclk_edge_time = $realtime;
     if (fclk)
       fclk_rise_time = $realtime;
+    if ($realtime == reset_edge_time)
+      fail("bench: a reset edge in the time step of an fclk edge");
   end
 
   always @(posedge clk) cycle <= cycle + 1;
   always @(posedge fclk) fcycle <= fcycle + 1;
 
-  // Reset edges are placed on odd picoseconds away from both clock grids,
-  // so that no check samples a reset in the same step as it changes.
+  // RESET EDGES
+  // A reset edge is placed at least 1 ps away from every edge of both
+  // clocks, so that no process sees a reset and a clock edge in one time
+  // step. The time is copied into a variable before it is scaled, because
+  // $realtime inside a product reads as whole nanoseconds in Verilator 5. A
+  // seeded run draws the clk cycle and the phase of each reset edge from a
+  // stream of its own.
+  bit          reset_draws = 1'b0;
+  int unsigned reset_random = 32'h0005_1f0d;
+
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  function automatic bit on_clock_grid(longint at);
+    return at % 625 == 0 || at % clk_half_ps == 0;
+  endfunction
+
+  function automatic int reset_draw(int low, int high);
+    reset_random = xorshift32(reset_random);
+    return low + int'(reset_random % unsigned'(high - low + 1));
+  endfunction
+
   task automatic off_grid();
+    int     cycles;
+    bit     rising;
+    longint step;
     longint now;
-    @(negedge clk);
-    now = longint'($realtime * 1000.0);
-    if ((now + 1) % 625 == 0)
-      #0.003;
-    else
-      #0.001;
+    step = 1;
+    if (reset_draws) begin
+      cycles = reset_draw(0, 3);
+      if (cycles != 0)
+        cycles = reset_draw(1, 32);
+      repeat (cycles) @(posedge clk);
+      rising = reset_draw(0, 1);
+      if (rising)
+        @(posedge clk);
+      else
+        @(negedge clk);
+      step = reset_draw(1, int'(clk_half_ps) - 1);
+    end else begin
+      @(negedge clk);
+    end
+    now = now_ps();
+    while (on_clock_grid(now + step))
+      step++;
+    #(0.001 * step);
   endtask
 
   // PROGRAM STATE
@@ -190,6 +253,8 @@ module carmanah_mas_tb;
   // An idle gate holds its word until every earlier render has been
   // delivered and the fill port has been quiet for a while.
   function automatic void push_command(logic [63:0] word);
+    digest_commands = digest_step(digest_commands, word[63:32]);
+    digest_commands = digest_step(digest_commands, word[31:0]);
     command_word.push_back(word);
     command_gate.push_back(next_gate);
     command_time.push_back((next_gate == GATE_IDLE || next_gate == GATE_MEASURE) ? longint'(renders_pushed) : next_time);
@@ -588,6 +653,7 @@ module carmanah_mas_tb;
       out_held_data = out_data;
     end
     ready = next_ready();
+    digest_ready = digest_step(digest_ready, {31'(cycle), ready});
     #(DRIVE_DELAY);
     out_ready = ready;
   end
@@ -947,6 +1013,8 @@ module carmanah_mas_tb;
         fail("restart credit before the packet in progress was drained");
       if (drain_open && header_waited)
         fail("restart credit while a header waited at a packet boundary");
+      if (packet_active && packet_beat == 0 && packet_epoch == data[6])
+        fail("bench: a header of the new epoch presented before the restart credit");
       expected = (fabric_reset_seen || !epoch_known) ? 1'b1 : !epoch;
       if (data[6] != expected)
         fail($sformatf("restart credit epoch %0d, expected %0d", data[6], expected));
@@ -969,6 +1037,10 @@ module carmanah_mas_tb;
       plan_render = oldest_open();
       plan_position = 0;
       await_slot = -1;
+      // A header of the old epoch that waits through the restart is the
+      // stale header that a late fabric presents.
+      if (packet_active && packet_beat == 0 && stale_after_restart > 0)
+        stale_after_restart--;
       if (packet_active)
         packet_void = 1'b1;
       fill_blocked = 1'b0;
@@ -1034,6 +1106,11 @@ module carmanah_mas_tb;
     // the first two edges after rst_n falls it may still send credits, the
     // restart credit of an earlier reset among them, and take beats.
     compute_held = !rst_n && rst_low_edges >= 2;
+
+    // The restart of an earlier reset can still show only on the first two
+    // edges after rst_n falls. From the third, the new reset owes exactly one.
+    if (compute_held && rst_low_edges == 2 && restart_budget > 1)
+      restart_budget = 1;
     if (!rst_n && packet_active)
       packet_void = 1'b1;
     if (compute_held || !frst_n) begin
@@ -1129,12 +1206,14 @@ module carmanah_mas_tb;
             last_next = (packet_last == 0);
           end
         end else if (epoch_known && !fill_blocked && !fabric_gap()) begin
-          // An injection that finds no slot yet lets the fills go on.
+          // An injection that finds no slot yet lets the fills go on. None is
+          // drawn while the block discards packets before a restart: a stale
+          // header still waiting at the restart would carry the new epoch.
           if (inject_kind.size() > 0 && start_injection(inject_kind[0], inject_slot[0], inject_sequence[0])) begin
             void'(inject_kind.pop_front());
             void'(inject_slot.pop_front());
             void'(inject_sequence.pop_front());
-          end else if (random_inject_percent > 0 && (xorshift32(fabric_random) % 100) < random_inject_percent) begin
+          end else if (random_inject_percent > 0 && !discard_all && (xorshift32(fabric_random) % 100) < random_inject_percent) begin
             fabric_random = xorshift32(xorshift32(fabric_random));
             void'(start_injection(random_bad_kind(), -1, 0));
           end else if (plan_next(slot, tile, retire))
@@ -1149,6 +1228,9 @@ module carmanah_mas_tb;
       header_waited = waited;
     end
     rst_low_edges = rst_n ? 0 : rst_low_edges + 1;
+    if (fill_tvalid && fill_tready === 1'b1)
+      for (int w = 0; w < 4; w++)
+        digest_fills = digest_step(digest_fills, fill_tdata[32*w +: 32] ^ {31'd0, fill_tlast});
     #(DRIVE_DELAY);
     fill_tvalid = valid_next;
     fill_tdata = data_next;
@@ -1199,11 +1281,55 @@ module carmanah_mas_tb;
   real rst_fall_time = -1.0;
   real frst_fall_time = -1.0;
 
+  // Reset moments by the phase of each clock, in quarters of its period,
+  // and by what the ports were doing.
+  int moment_clk [4];
+  int moment_fclk [4];
+  int moment_kind [8];
+  string moment_names [8] = '{"fill mid-packet", "header waiting", "credit out", "word taken", "word held",
+                              "command waiting", "restart pending", "ports idle"};
+
+  function automatic void reset_moment();
+    longint now;
+    bit     idle;
+    now = now_ps();
+    moment_clk[int'((now % (2 * clk_half_ps)) * 4 / (2 * clk_half_ps))]++;
+    moment_fclk[int'((now % 1250) * 4 / 1250)]++;
+    if (dut_in_packet)
+      moment_kind[0]++;
+    if (fill_tvalid && !dut_in_packet)
+      moment_kind[1]++;
+    if (crd_valid === 1'b1)
+      moment_kind[2]++;
+    if (out_valid === 1'b1 && out_ready)
+      moment_kind[3]++;
+    if (out_valid === 1'b1 && !out_ready)
+      moment_kind[4]++;
+    if (cmd_valid && cmd_ready !== 1'b1)
+      moment_kind[5]++;
+    if (awaiting_restart)
+      moment_kind[6]++;
+    idle = !dut_in_packet && !fill_tvalid && crd_valid !== 1'b1 && out_valid !== 1'b1 && !cmd_valid;
+    if (idle)
+      moment_kind[7]++;
+  endfunction
+
+  function automatic void reset_edge(string name, bit value);
+    if ($realtime == clk_edge_time || $realtime == fclk_edge_time)
+      fail($sformatf("bench: %s %s in the time step of a clock edge", name, value ? "rose" : "fell"));
+    reset_edge_time = $realtime;
+    digest_resets = digest_step(digest_resets, {value, 31'(now_ps())});
+    if (!value)
+      reset_moment();
+  endfunction
+
   function automatic void set_rst(bit value);
     if (value && !rst_n && $realtime - rst_fall_time < RESET_HOLD)
       fail($sformatf("bench: rst_n held low for %0.3f ns, under %0.1f ns", $realtime - rst_fall_time, RESET_HOLD));
     if (!value && rst_n)
       rst_fall_time = $realtime;
+    if (value != rst_n)
+      reset_edge("rst_n", value);
     rst_n = value;
   endfunction
 
@@ -1212,15 +1338,19 @@ module carmanah_mas_tb;
       fail($sformatf("bench: frst_n held low for %0.3f ns, under %0.1f ns", $realtime - frst_fall_time, RESET_HOLD));
     if (!value && frst_n)
       frst_fall_time = $realtime;
+    if (value != frst_n)
+      reset_edge("frst_n", value);
     frst_n = value;
   endfunction
 
   // PORT TIMING
-  // A reset reaches the other clock domain only through two flops of that
-  // domain, so every output moves just after a rising edge of its own
-  // clock. It may also fall at once with its own domain's reset. Resets
-  // are driven off both clock grids, which is what shows a path that
-  // misses the flops.
+  // Every output comes from a flop of its own clock, and a reset reaches the
+  // other clock domain only through two flops of that domain, so an output
+  // changes in the time step of a rising edge of its own clock, or falls at
+  // once with its own domain's reset. Inputs change 0.05 ns after the edge,
+  // so a path from an input to an output shows as a late change. Resets are
+  // driven off both clock grids, which is what shows a path that misses the
+  // flops.
   int          late_changes = 0;
 
   function automatic void port_change(string name, logic value, bit fabric_side);
@@ -1374,6 +1504,12 @@ module carmanah_mas_tb;
              words_checked, render_total, packets_finished, bad_packets_sent, restarts_seen, cycle);
     $display("at most %0d ready cycles from a credit to the last word of its render, %0d output changes away from their clock edge",
              shown_cycles_most, late_changes);
+    $display("reset moments: clk quarters %0d %0d %0d %0d, fclk quarters %0d %0d %0d %0d", moment_clk[0], moment_clk[1],
+             moment_clk[2], moment_clk[3], moment_fclk[0], moment_fclk[1], moment_fclk[2], moment_fclk[3]);
+    for (int k = 0; k < 8; k++)
+      $display("reset moments: %0d %s", moment_kind[k], moment_names[k]);
+    $display("DIGEST commands=%08h fills=%08h out_ready=%08h resets=%08h", digest_commands, digest_fills,
+             digest_ready, digest_resets);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -2178,7 +2314,7 @@ module carmanah_mas_tb;
     forever begin
       @(negedge clk);
       #0.101;
-      now = longint'($realtime * 1000.0);
+      now = now_ps();
       if (!clk && !fclk && now % 625 != 0)
         break;
     end
@@ -2279,21 +2415,57 @@ module carmanah_mas_tb;
   function automatic void random_configuration_writes();
     int choice;
     int count;
+    int value [4];
     count = random_range(0, 4);
     for (int n = 0; n < count; n++) begin
       choice = random_range(0, 7);
       case (choice)
-        0: push_command(coefficient_word(random_range(0, 1), random_range(0, 31), random_taps()));
-        1: seq_motion(random_range(0, 400), random_range(0, 6));
+        0: begin
+          value[0] = random_range(0, 1);
+          value[1] = random_range(0, 31);
+          push_command(coefficient_word(value[0], value[1], random_taps()));
+        end
+        1: begin
+          value[0] = random_range(0, 400);
+          value[1] = random_range(0, 6);
+          seq_motion(value[0], value[1]);
+        end
         2: seq_field(random_range(0, 1));
-        3: seq_picture(random_range(160, 224), 2 * random_range(60, 88));
-        4: push_command({4'(random_range(4, 15)), 28'(random32()), random32()});
-        5: push_command({4'd0, 28'(random32()), random32()});
-        6: seq_register(random_range(9, 255), random32());
+        3: begin
+          value[0] = random_range(160, 224);
+          value[1] = random_range(60, 88);
+          seq_picture(value[0], 2 * value[1]);
+        end
+        4: begin
+          value[0] = random_range(4, 15);
+          value[1] = random32();
+          value[2] = random32();
+          push_command({4'(value[0]), 28'(value[1]), 32'(value[2])});
+        end
+        5: begin
+          value[0] = random32();
+          value[1] = random32();
+          push_command({4'd0, 28'(value[0]), 32'(value[1])});
+        end
+        6: begin
+          value[0] = random_range(9, 255);
+          value[1] = random32();
+          seq_register(value[0], value[1]);
+        end
         default: begin
-          seq_register('h07, (random32() & 32'hffff_fffe) | 32'(random_range(0, 1)));
-          seq_register('h08, {12'(random32()), 4'(random_range(0, 5)), 3'(random32()), 13'(random_range(0, 300))});
-          seq_register('h06, {5'(random32()), 11'(2 * random_range(60, 88) - 1), 5'(random32()), 11'(random_range(160, 224) - 1)});
+          value[0] = random32();
+          value[1] = random_range(0, 1);
+          seq_register('h07, (value[0] & 32'hffff_fffe) | 32'(value[1]));
+          value[0] = random32();
+          value[1] = random_range(0, 5);
+          value[2] = random32();
+          value[3] = random_range(0, 300);
+          seq_register('h08, {12'(value[0]), 4'(value[1]), 3'(value[2]), 13'(value[3])});
+          value[0] = random32();
+          value[1] = random_range(60, 88);
+          value[2] = random32();
+          value[3] = random_range(160, 224);
+          seq_register('h06, {5'(value[0]), 11'(2 * value[1] - 1), 5'(value[2]), 11'(value[3] - 1)});
         end
       endcase
     end
@@ -2302,6 +2474,7 @@ module carmanah_mas_tb;
   task automatic test_config();
     int count;
     int earlier;
+    int value [4];
     real angles [6];
     cycle_limit = 120000;
     angles = '{0.0, 15.0, 30.0, -20.0, 90.0, 180.0};
@@ -2311,8 +2484,14 @@ module carmanah_mas_tb;
     ready_mode = 2;
     count = 28;
     for (int n = 0; n < count; n++) begin
-      seq_map(angles[random_range(0, 5)], 0.75 + 0.05 * random_range(0, 9));
-      seq_origin(random_range(40, 180) + 0.125 * random_range(0, 7), random_range(30, 140) + 0.25 * random_range(0, 3));
+      value[0] = random_range(0, 5);
+      value[1] = random_range(0, 9);
+      seq_map(angles[value[0]], 0.75 + 0.05 * value[1]);
+      value[0] = random_range(40, 180);
+      value[1] = random_range(0, 7);
+      value[2] = random_range(30, 140);
+      value[3] = random_range(0, 3);
+      seq_origin(value[0] + 0.125 * value[1], value[2] + 0.25 * value[3]);
       render_fitting(16, 8);
       if (n % 4 != 3)
         random_configuration_writes();
@@ -2364,6 +2543,7 @@ module carmanah_mas_tb;
   endtask
 
   task automatic test_random();
+    int value [4];
     bit still;
     int width;
     int height;
@@ -2405,14 +2585,20 @@ module carmanah_mas_tb;
     count = 12;
     for (int segment = 0; segment < 3; segment++) begin
       for (int n = 0; n < count; n++) begin
-        angle = random_range(0, 359) + 0.5 * random_range(0, 1);
+        angle = random_range(0, 359);
+        angle = angle + 0.5 * random_range(0, 1);
         scale = 0.5 + 0.01 * random_range(0, 90);
         shear = 0.01 * random_range(-20, 20);
         radians = angle * 3.14159265358979 / 180.0;
         seq_steps(scale * $cos(radians), scale * $sin(radians) + shear, -scale * $sin(radians), scale * $cos(radians));
-        seq_origin(random_range(-20, width + 20) + random_range(0, 65535) / 65536.0,
-                   random_range(-20, height + 20) + random_range(0, 65535) / 65536.0);
-        render_fitting(random_range(1, 32), random_range(1, 32));
+        value[0] = random_range(-20, width + 20);
+        value[1] = random_range(0, 65535);
+        value[2] = random_range(-20, height + 20);
+        value[3] = random_range(0, 65535);
+        seq_origin(value[0] + value[1] / 65536.0, value[2] + value[3] / 65536.0);
+        value[0] = random_range(1, 32);
+        value[1] = random_range(1, 32);
+        render_fitting(value[0], value[1]);
         if (random_range(0, 5) == 0)
           random_configuration_writes();
       end
@@ -2442,9 +2628,10 @@ module carmanah_mas_tb;
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
+    reset_draws = $value$plusargs("seed=%d", seed);
     verbose = $test$plusargs("verbose");
     seed_random(seed);
+    reset_random = xorshift32(seed + 71);
     cmd_random = xorshift32(seed + 17);
     out_random = xorshift32(seed + 29);
     fabric_random = xorshift32(seed + 43);
