@@ -43,6 +43,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include eco/eco.mk
 include flow/grade.mk
+include scripts/regress.mk
 
 # SYNTHESIS
 $(eval $(call stage_inputs,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_INPUTS),$(SYNTH_SETTINGS)))
