@@ -7,8 +7,9 @@ protocol, R18 to R22 from a reading of the landed layout, constraints and
 records, R23 to R30 from a reading of the output range of release 1.1 and
 its ECO, R31 to R34 from a reading of the 1.25 GHz grade's job, and R35 to
 R38 from a review of the grade's timing plan, which worked its cases on
-the layout of run r10. Bench runs are those of the
-specification's verification plan.
+the layout of run r10, and R39 to R44 from the testbench's seed regression
+and a reading of its allowances against the RTL (run r13). Bench runs are
+those of the specification's verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -428,6 +429,72 @@ run.
        fail (about 1.62).
      - the path report's bank lines, and its run with the banks derated by
        1.45 (run r10)
+   * - R39
+     - Random seed 30 failed in Verilator on releases 1.0 and 1.1 with
+       ``fill_tready high while a reset is asserted``. The guard read the
+       time as whole nanoseconds there (``$realtime`` inside a product), so
+       ``rst_n`` fell at 1485.625 ns, exactly on a rising edge of ``fclk``.
+       The bench counted that edge as the first after the fall, and the
+       block's synchronizer took the level from before it, as hardware
+       may. The block met the interface note (two or three edges), so the
+       bench was at fault.
+     - medium
+     - The guard copies the time into a variable before it scales it, and
+       the bench fails any reset edge in the time step of a clock edge. The
+       old guard fails ``comp_reset`` with that check in Verilator.
+     - ``make bench-cases`` (seed 30 in both simulators on both RTLs, and
+       the old guard as a bad case), ``make regress`` (run r13)
+   * - R40
+     - The port-timing check allowed 0.1 ns after the edge, but the bench
+       drives its inputs 0.05 ns after the edge, so a port that follows an
+       input combinationally passed. ``cmd_ready`` gated by ``cmd_valid``
+       passes all twelve runs with the old allowance.
+     - medium
+     - All four ports come from registers, so the allowance is 0 in runs
+       without delays. The reason is in the specification's verification
+       section.
+     - ``make bench-cases`` (``port_cmd_ready_comb`` fails ``latency`` at
+       cycle 35)
+   * - R41
+     - Near two close compute resets the bench allowed a second restart
+       even where the first could no longer leave (8 of the 17 close pairs
+       of ``comp_reset``), and the unused allowance stayed open until the
+       next reset.
+     - low
+     - The extra restart is allowed only on the first two ``fclk`` edges
+       after the second fall, where the RTL can still send it (interface
+       note, "Resets").
+     - ``comp_reset``, ``make bench-cases`` (``restart_repeat``, a restart
+       sequence that repeats, fails ``comp_reset``)
+   * - R42
+     - The fabric model drew stale-epoch packets while the block discarded
+       packets before a restart. A stale header presented in the cycle after
+       the block decided to restart carried the new epoch, and the block
+       took it as a current packet, as the note's rules say. The bench
+       counted it as dropped and failed on its credit (random seeds 84 and
+       91 of the old bench in Verilator, 84 in our simulator).
+     - low
+     - No stale packet is drawn in that window, and a header of the new
+       epoch presented before the restart credit fails as a bench fault.
+     - ``make regress`` (run r13)
+   * - R43
+     - On other seeds (other pictures, so other fill timing) the fabric
+       that acts late on a restart often still had an old-epoch header
+       waiting at the restart, so the bench drew no stale header of its own
+       and failed its stimulus check (20 of 100 ``comp_reset`` seeds of
+       release 1.1's old bench, 6 of 40 of the new one on release 1.0
+       before the fix).
+     - low
+     - A header of the old epoch that waits through the restart counts as
+       the late fabric's stale header.
+     - ``make regress`` (run r13)
+   * - R44
+     - Release 1.1's ``CLIP`` write as the first command after a reset used
+       the range 150 to 800, which cut no word on the picture that seed 45
+       draws, so the stimulus check failed.
+     - low
+     - The range is 400 to 600, which cut words on every seed drawn.
+     - ``make regress`` (run r13)
 
 The review of the grade's timing plan also worked these cases on the layout
 of run r10, and they held:

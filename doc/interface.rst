@@ -138,9 +138,10 @@ power-up, before the block is used again.
 
 Both streams follow the valid/ready rule: a transfer happens on a rising edge
 where valid and ready are both high, and a source that raises valid keeps it
-and its data until the transfer. ``cmd_ready`` and ``out_valid`` are driven
-from registers. The credit stream has no ready: the fabric takes every
-credit.
+and its data until the transfer. ``cmd_ready``, ``out_valid``,
+``fill_tready`` and ``crd_valid`` are driven from registers of their own
+clock, gated only by the synchronized resets, so no input reaches them in the
+same cycle. The credit stream has no ready: the fabric takes every credit.
 
 Command stream
 --------------
@@ -439,7 +440,8 @@ Credits
      - restart
 
 After either reset the block returns sixteen credits, slots 0 to 15 in
-order, the first with the restart bit set. The epoch bit toggles in the
+order, the first with the restart bit set (two close compute resets can cut
+the first sequence short, as "Resets" describes). The epoch bit toggles in the
 cycle in which the restart credit is sent, and every credit carries the
 epoch in force. A restart tells the fabric that
 every slot is free. The restart credit is sent straight from the fabric
@@ -501,12 +503,13 @@ reset and cannot take the cleared pointer for new words.
    * - ``rst_n`` low
      - The pipeline, command queue, output queue, configuration, coefficient
        tables and tile directory are cleared (``CLIP`` to the full range), and both asynchronous FIFOs are
-       emptied on both sides. ``cmd_ready`` and ``out_valid`` are low at
-       once, ``fill_tready`` and ``crd_valid`` from the second or third
-       ``fclk`` edge after ``rst_n`` falls. A beat or a credit that passes in
-       those cycles counts: the beat belongs to a packet that the block
-       discards after the reset, and the credit is a real one (a restart
-       credit among them starts an epoch). Renders in flight are lost.
+       emptied on both sides. ``cmd_ready`` and ``out_valid`` fall at
+       once, ``fill_tready`` and ``crd_valid`` just after the second or
+       third ``fclk`` edge after ``rst_n`` falls. A beat or a credit that
+       passes up to and including that edge counts: the beat belongs to a
+       packet that the block discards after the reset, and the credit is a
+       real one (a restart credit among them starts an epoch). Renders in
+       flight are lost.
    * - ``rst_n`` released
      - If a fill packet was in progress (``frst_n`` did not fall), the block
        accepts and discards beats up to and including its ``fill_tlast``.
@@ -517,9 +520,12 @@ reset and cannot take the cleared pointer for new words.
        packets.
    * - ``frst_n`` low
      - Packet framing, both FIFOs and the epoch are cleared, every slot is
-       invalidated, and ``fill_tready`` and ``crd_valid`` are low. The
-       compute pipeline, configuration and queued commands are kept: a
-       render in progress stalls at its next missing tile.
+       invalidated, and ``fill_tready`` and ``crd_valid`` fall at once. A
+       tile whose last beats were taken just before the fall can still be
+       completed on the compute side, and is invalidated when the reset
+       reaches ``clk``. The compute pipeline, configuration and queued
+       commands are kept: a render in progress stalls at its next missing
+       tile.
    * - ``frst_n`` released
      - The block sends the sixteen restart credits once the compute clock
        has left the fabric reset too, about six cycles later. Render
@@ -535,6 +541,65 @@ reset. Both resets must be low together once after power-up.
 ``cmd_ready`` rises no earlier than the first ``clk`` cycle after ``rst_n``
 has been released inside the block. No port accepts a transfer while the
 logic of its own clock domain behind it is in reset.
+
+When a second compute reset falls within two ``fclk`` edges before the
+restart credit of the first reaches the port, that restart credit (and the
+credit of slot 1, if the fall comes in the last of those cycles) is still
+sent. The block then drains the packets that the fabric starts with the new
+epoch, and sends sixteen restart credits again after the second release,
+with the epoch toggled once more. A second reset that falls earlier stops the
+first restart, and one restart follows.
+
+Transfers in the edge of a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset can be asserted in the same instant as a rising edge of either
+clock, and the order of the two is free. A port of the reset's own domain
+falls at once, so a transfer in that edge may happen or not, and the far
+side can capture a changing level. The sequencer and the output sink must
+therefore be reset by ``rst_n`` as well, or ignore what they capture in that
+edge, as the fabric does with ``frst_n``. A reset of the other domain reaches
+a port only through two flops of the port's clock, so the port falls just
+after a clock edge and a transfer in that edge happens.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Port and reset
+     - Transfer in that edge
+     - What the other side assumes
+   * - Command, ``rst_n``
+     - Taken or not
+     - The word is lost with every queued command, since the queue is
+       cleared at that edge or the next. The sequencer sends the
+       configuration again after the release.
+   * - Command, ``frst_n``
+     - Taken
+     - The command is kept. A render waits at its next missing tile.
+   * - Fill, ``frst_n``
+     - Taken or not
+     - The packet is void whichever beat was taken. The fabric starts again
+       at the restart credit.
+   * - Fill, ``rst_n``
+     - Taken (in the second or third ``fclk`` edge)
+     - The beat counts for the framing, so its ``fill_tlast`` ends the
+       packet, but it is not written. The rest of the packet is taken and
+       dropped after the release.
+   * - Credit, ``frst_n``
+     - Sent or not
+     - The fabric is in its own reset and drops the credit. The restart
+       credits replace it.
+   * - Credit, ``rst_n``
+     - Sent (in the second or third ``fclk`` edge)
+     - The credit is real. A restart credit starts an epoch, as above.
+   * - Output, ``rst_n``
+     - Taken or not
+     - The word belongs to a render that is lost. The sink drops the words
+       of every render whose last word has not arrived.
+   * - Output, ``frst_n``
+     - Taken
+     - Words in the pipeline and the output queue leave as usual.
 
 Where requests meet
 -------------------
@@ -563,7 +628,8 @@ Where requests meet
    * - Credit and reset
      - Credits not yet sent when the reset reaches the fabric clock are lost
        (at once for ``frst_n``, two or three ``fclk`` edges after ``rst_n``
-       falls). The restart credits replace them.
+       falls), and one in the edge of ``frst_n`` may be sent or not. The
+       restart credits replace them.
    * - Two slots holding one tile
      - The fabric must not do this. The lower slot number is read.
    * - Two render commands and ``out_ready`` low

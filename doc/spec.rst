@@ -623,9 +623,48 @@ the scoreboard empty and no assertion fired. In every run the fabric model
 asserts that it never fills a tile that another slot holds and never sets a
 retire sequence more than 126 past the oldest unfinished render, every reset
 lasts at least 20 ns, and each change of ``fill_tready`` and ``crd_valid``
-(``cmd_ready`` and ``out_valid``) must follow a rising edge of ``fclk``
-(``clk``) within 0.1 ns, or fall with its own domain's reset. A render whose
-credit has come back must be delivered within 200 cycles of ``out_ready``.
+(``cmd_ready`` and ``out_valid``) must come in the time step of a rising edge
+of ``fclk`` (``clk``), or be a fall in the time step of its own domain's
+reset. A render whose credit has come back must be delivered within 200
+cycles of ``out_ready``.
+
+The bench's allowances follow from the block:
+
+- Port timing has no allowance. The four ports are driven from registers of
+  their own clock, and the bench drives every input 0.05 ns after an edge, so
+  a path from an input to an output shows as a change 0.05 ns late. RTL and
+  netlist runs have no delays. A run with back-annotated delays would need
+  the clock-to-output delay as its allowance (``PORT_DELAY``).
+- A compute reset that falls while the restart of an earlier one is still
+  awaited may see one restart more, but only on the first two ``fclk`` edges
+  after the fall. The restart credit leaves from a register that the new
+  reset masks from the third edge on (see "Resets" in the interface note).
+  From that edge the bench allows exactly one restart.
+
+Every reset edge lies at least 1 ps away from every edge of both clocks, and
+the bench fails any reset edge that shares a time step with a clock edge,
+whichever of the two runs first. Both simulators place the bench's delays at
+1 ps. Verilator 5 reads ``$realtime`` as whole nanoseconds inside a product,
+so the bench copies the time into a variable before it scales it. Without a
+seed every reset edge comes 1 ps after a falling edge of ``clk`` (3 ps where
+that lands on an ``fclk`` edge). A run with ``+seed=N`` draws the instant of
+each reset edge from a stream of its own: up to 32 more ``clk`` cycles, then
+either edge of ``clk`` and 1 ps to half a period after it. Over many seeds
+the resets land at every phase of both clocks and in every traffic state,
+and each run prints its reset moments by clock phase and by what the ports
+were doing (a fill in mid-packet, a header waiting, a credit or an output
+word on its port, a command waiting, a restart pending, or nothing).
+
+Every random draw of the bench is a statement of its own, so one seed draws
+the same stimulus in Verilator and in our simulator. Each run prints a digest
+(32-bit FNV-1a) of the commands that it queued, the fill beats that the
+block took, its ``out_ready`` pattern and its reset edges.
+
+``make regress``, outside CI, runs the random, ``comp_reset`` and
+``fab_reset`` runs over many seeds: 100 seeds each on the patched RTL in
+Verilator and in our simulator (whose digests must agree seed by seed), 20 on
+release 1.0's RTL, and 3 on the final netlist of each layout at its own
+clock.
 
 .. list-table::
    :header-rows: 1
