@@ -1,5 +1,5 @@
 diff --git a/tb/carmanah_mas_tb.sv b/tb/carmanah_mas_tb.sv
-index 991c065..b34f1dd 100644
+index 836f7d8..2ef8f10 100644
 --- a/tb/carmanah_mas_tb.sv
 +++ b/tb/carmanah_mas_tb.sv
 @@ -18,6 +18,12 @@ module carmanah_mas_tb;
@@ -162,7 +162,7 @@ index 991c065..b34f1dd 100644
      if (render_blind[render])
        blind_word.push_back(word);
      else if (word !== want)
-@@ -1385,6 +1472,7 @@ module carmanah_mas_tb;
+@@ -1386,6 +1473,7 @@ module carmanah_mas_tb;
      expect_pixel.delete();
      expect_x.delete();
      expect_y.delete();
@@ -170,7 +170,7 @@ index 991c065..b34f1dd 100644
      command_word.delete();
      command_gate.delete();
      command_time.delete();
-@@ -1430,6 +1518,9 @@ module carmanah_mas_tb;
+@@ -1431,6 +1519,9 @@ module carmanah_mas_tb;
      note("rst_n falls");
      lose_renders();
      model_call(5);
@@ -180,7 +180,7 @@ index 991c065..b34f1dd 100644
      // The restart of an earlier reset may still leave after this one falls.
      restart_budget = awaiting_restart ? 2 : 1;
    endtask
-@@ -1504,6 +1595,12 @@ module carmanah_mas_tb;
+@@ -1505,6 +1596,12 @@ module carmanah_mas_tb;
               words_checked, render_total, packets_finished, bad_packets_sent, restarts_seen, cycle);
      $display("at most %0d ready cycles from a credit to the last word of its render, %0d output changes away from their clock edge",
               shown_cycles_most, late_changes);
@@ -190,10 +190,10 @@ index 991c065..b34f1dd 100644
 +             clip_writes, clip_writes_first, clip_ahead_most);
 +    if (cuts_wanted && words_cut() == 0)
 +      fail("output range: CLIP was written, but no word was cut by the limit");
-     $display("reset moments: clk quarters %0d %0d %0d %0d, fclk quarters %0d %0d %0d %0d", moment_clk[0], moment_clk[1],
-              moment_clk[2], moment_clk[3], moment_fclk[0], moment_fclk[1], moment_fclk[2], moment_fclk[3]);
-     for (int k = 0; k < 8; k++)
-@@ -1628,6 +1725,8 @@ module carmanah_mas_tb;
+     for (int r = 0; r < 2; r++) begin
+       $display("reset moments %s: clk quarters %0d %0d %0d %0d, fclk quarters %0d %0d %0d %0d", r ? "frst_n" : "rst_n",
+                moment_clk[r][0], moment_clk[r][1], moment_clk[r][2], moment_clk[r][3], moment_fclk[r][0],
+@@ -1632,6 +1729,8 @@ module carmanah_mas_tb;
    task automatic test_comp_reset();
      int earlier;
      int words;
@@ -202,7 +202,7 @@ index 991c065..b34f1dd 100644
      cycle_limit = 150000;
      pictures(256, 192, 1'b0, 1'b0);
      power_on();
-@@ -1676,21 +1775,31 @@ module carmanah_mas_tb;
+@@ -1680,21 +1779,31 @@ module carmanah_mas_tb;
  
      // reset mid-render with fills running, and a fabric that takes three
      // cycles to act on the restart credit
@@ -234,7 +234,7 @@ index 991c065..b34f1dd 100644
      if (stale_after_restart != 0)
        fail("bench: no stale header after the restart credit");
      gap_percent = 0;
-@@ -2248,6 +2357,8 @@ module carmanah_mas_tb;
+@@ -2284,6 +2393,8 @@ module carmanah_mas_tb;
    task automatic recovery_cases();
      int earlier;
      int finished;
@@ -243,7 +243,7 @@ index 991c065..b34f1dd 100644
      while (!all_slots_free() || packet_active)
        @(posedge clk);
      configure(256, 192, 0, 24, 2, 0);
-@@ -2289,13 +2400,17 @@ module carmanah_mas_tb;
+@@ -2325,13 +2436,17 @@ module carmanah_mas_tb;
      render(16, 8);
      while (!fabric_paused)
        @(posedge clk);
@@ -262,7 +262,7 @@ index 991c065..b34f1dd 100644
      #(RESET_HOLD);
      compute_reset_end();
      stop_at_beat = 0;
-@@ -2303,6 +2418,10 @@ module carmanah_mas_tb;
+@@ -2339,6 +2454,10 @@ module carmanah_mas_tb;
      if (packets_finished == finished)
        fail("bench: the packet cut at beat 20 was not taken through fill_tlast before the restart");
      wait_done();
@@ -273,7 +273,7 @@ index 991c065..b34f1dd 100644
    endtask
  
    // TEST MODE
-@@ -2412,6 +2531,234 @@ module carmanah_mas_tb;
+@@ -2448,6 +2567,234 @@ module carmanah_mas_tb;
      restart_budget = 0;
    endtask
  
@@ -508,7 +508,7 @@ index 991c065..b34f1dd 100644
    function automatic void random_configuration_writes();
      int choice;
      int count;
-@@ -2469,8 +2816,45 @@ module carmanah_mas_tb;
+@@ -2505,8 +2852,45 @@ module carmanah_mas_tb;
          end
        endcase
      end
@@ -554,7 +554,7 @@ index 991c065..b34f1dd 100644
    task automatic test_config();
      int count;
      int earlier;
-@@ -2493,11 +2877,13 @@ module carmanah_mas_tb;
+@@ -2529,11 +2913,13 @@ module carmanah_mas_tb;
        value[3] = random_range(0, 3);
        seq_origin(value[0] + 0.125 * value[1], value[2] + 0.25 * value[3]);
        render_fitting(16, 8);
@@ -568,7 +568,7 @@ index 991c065..b34f1dd 100644
      inject(PACKET_PASSED, -1, render_total - 1 - base_render);
  
      // still picture, both parities, walked down the field lines
-@@ -2539,6 +2925,8 @@ module carmanah_mas_tb;
+@@ -2575,6 +2961,8 @@ module carmanah_mas_tb;
  
      test_mode_renders();
      picture_changes();
@@ -577,7 +577,7 @@ index 991c065..b34f1dd 100644
      finish_run();
    endtask
  
-@@ -2554,6 +2942,8 @@ module carmanah_mas_tb;
+@@ -2590,6 +2978,8 @@ module carmanah_mas_tb;
      int count;
      int words;
      int earlier;
@@ -586,7 +586,7 @@ index 991c065..b34f1dd 100644
      real angle;
      real scale;
      real shear;
-@@ -2578,6 +2968,12 @@ module carmanah_mas_tb;
+@@ -2614,6 +3004,12 @@ module carmanah_mas_tb;
      end
      kind = random_range(0, 2);
      configure(width, height, field, level, right_shift, kind);
@@ -599,7 +599,7 @@ index 991c065..b34f1dd 100644
      ready_mode = random_range(0, 2);
      gap_percent = random_range(0, 40);
      cmd_gap_percent = random_range(0, 30);
-@@ -2599,6 +2995,7 @@ module carmanah_mas_tb;
+@@ -2635,6 +3031,7 @@ module carmanah_mas_tb;
          value[0] = random_range(1, 32);
          value[1] = random_range(1, 32);
          render_fitting(value[0], value[1]);
@@ -607,7 +607,7 @@ index 991c065..b34f1dd 100644
          if (random_range(0, 5) == 0)
            random_configuration_writes();
        end
-@@ -2613,6 +3010,9 @@ module carmanah_mas_tb;
+@@ -2649,6 +3046,9 @@ module carmanah_mas_tb;
        earlier = restarts_seen;
        if (random_range(0, 1) == 0) begin
          stale_after_restart = random_range(0, 1);
@@ -617,7 +617,7 @@ index 991c065..b34f1dd 100644
          compute_reset_begin();
          #(RESET_HOLD + 0.1 * random_range(0, 60));
          compute_reset_end();
-@@ -2620,8 +3020,17 @@ module carmanah_mas_tb;
+@@ -2656,8 +3056,17 @@ module carmanah_mas_tb;
        end else
          fabric_reset(random_range(0, 8));
        wait_restart(earlier);
@@ -635,7 +635,7 @@ index 991c065..b34f1dd 100644
      finish_run();
    endtask
  
-@@ -2635,6 +3044,7 @@ module carmanah_mas_tb;
+@@ -2671,6 +3080,7 @@ module carmanah_mas_tb;
      cmd_random = xorshift32(seed + 17);
      out_random = xorshift32(seed + 29);
      fabric_random = xorshift32(seed + 43);

@@ -1281,37 +1281,38 @@ module carmanah_mas_tb;
   real rst_fall_time = -1.0;
   real frst_fall_time = -1.0;
 
-  // Reset moments by the phase of each clock, in quarters of its period,
-  // and by what the ports were doing.
-  int moment_clk [4];
-  int moment_fclk [4];
-  int moment_kind [8];
+  // Falls of each reset after power-up (0 for rst_n, 1 for frst_n) by the
+  // phase of each clock, in quarters of its period, and by what the ports
+  // were doing.
+  int moment_clk [2][4];
+  int moment_fclk [2][4];
+  int moment_kind [2][8];
   string moment_names [8] = '{"fill mid-packet", "header waiting", "credit out", "word taken", "word held",
                               "command waiting", "restart pending", "ports idle"};
 
-  function automatic void reset_moment();
+  function automatic void reset_moment(int which);
     longint now;
     bit     idle;
     now = now_ps();
-    moment_clk[int'((now % (2 * clk_half_ps)) * 4 / (2 * clk_half_ps))]++;
-    moment_fclk[int'((now % 1250) * 4 / 1250)]++;
+    moment_clk[which][int'((now % (2 * clk_half_ps)) * 4 / (2 * clk_half_ps))]++;
+    moment_fclk[which][int'((now % 1250) * 4 / 1250)]++;
     if (dut_in_packet)
-      moment_kind[0]++;
+      moment_kind[which][0]++;
     if (fill_tvalid && !dut_in_packet)
-      moment_kind[1]++;
+      moment_kind[which][1]++;
     if (crd_valid === 1'b1)
-      moment_kind[2]++;
+      moment_kind[which][2]++;
     if (out_valid === 1'b1 && out_ready)
-      moment_kind[3]++;
+      moment_kind[which][3]++;
     if (out_valid === 1'b1 && !out_ready)
-      moment_kind[4]++;
+      moment_kind[which][4]++;
     if (cmd_valid && cmd_ready !== 1'b1)
-      moment_kind[5]++;
+      moment_kind[which][5]++;
     if (awaiting_restart)
-      moment_kind[6]++;
+      moment_kind[which][6]++;
     idle = !dut_in_packet && !fill_tvalid && crd_valid !== 1'b1 && out_valid !== 1'b1 && !cmd_valid;
     if (idle)
-      moment_kind[7]++;
+      moment_kind[which][7]++;
   endfunction
 
   function automatic void reset_edge(string name, bit value);
@@ -1319,8 +1320,8 @@ module carmanah_mas_tb;
       fail($sformatf("bench: %s %s in the time step of a clock edge", name, value ? "rose" : "fell"));
     reset_edge_time = $realtime;
     digest_resets = digest_step(digest_resets, {value, 31'(now_ps())});
-    if (!value)
-      reset_moment();
+    if (!value && cycle > 0)
+      reset_moment(name == "frst_n");
   endfunction
 
   function automatic void set_rst(bit value);
@@ -1504,10 +1505,13 @@ module carmanah_mas_tb;
              words_checked, render_total, packets_finished, bad_packets_sent, restarts_seen, cycle);
     $display("at most %0d ready cycles from a credit to the last word of its render, %0d output changes away from their clock edge",
              shown_cycles_most, late_changes);
-    $display("reset moments: clk quarters %0d %0d %0d %0d, fclk quarters %0d %0d %0d %0d", moment_clk[0], moment_clk[1],
-             moment_clk[2], moment_clk[3], moment_fclk[0], moment_fclk[1], moment_fclk[2], moment_fclk[3]);
-    for (int k = 0; k < 8; k++)
-      $display("reset moments: %0d %s", moment_kind[k], moment_names[k]);
+    for (int r = 0; r < 2; r++) begin
+      $display("reset moments %s: clk quarters %0d %0d %0d %0d, fclk quarters %0d %0d %0d %0d", r ? "frst_n" : "rst_n",
+               moment_clk[r][0], moment_clk[r][1], moment_clk[r][2], moment_clk[r][3], moment_fclk[r][0],
+               moment_fclk[r][1], moment_fclk[r][2], moment_fclk[r][3]);
+      for (int k = 0; k < 8; k++)
+        $display("reset moments %s: %0d %s", r ? "frst_n" : "rst_n", moment_kind[r][k], moment_names[k]);
+    end
     $display("DIGEST commands=%08h fills=%08h out_ready=%08h resets=%08h", digest_commands, digest_fills,
              digest_ready, digest_resets);
     if (errors == 0)
@@ -1808,6 +1812,8 @@ module carmanah_mas_tb;
     wait_done();
 
     flight_rounds();
+    if (reset_draws)
+      drawn_fabric_resets();
 
     // a fill whose retire sequence has passed, with the block idle
     inject(PACKET_PASSED, -1, render_total - 1 - base_render);
@@ -2240,6 +2246,36 @@ module carmanah_mas_tb;
     $display("render A shown finished before the fabric reset in %0d of 5 rounds", shown);
     if (shown < 2)
       fail($sformatf("bench: render A shown finished before the reset in %0d rounds, expected 2", shown));
+  endtask
+
+  // Fabric resets at drawn moments of running traffic: fills with gaps,
+  // renders at drawn angles and out_ready patterns, a reset after a drawn
+  // number of words, and sometimes a second one close behind.
+  task automatic drawn_fabric_resets();
+    int earlier;
+    int words;
+    int angle;
+    for (int round = 0; round < 4; round++) begin
+      gap_percent = reset_draw(0, 40);
+      ready_mode = reset_draw(0, 2);
+      angle = reset_draw(0, 359);
+      blocks_rotated(60.0 + 30.0 * round, 80.0, angle, 1.0, 16, 3, 2);
+      words = words_checked + reset_draw(1, 1200);
+      while (words_checked < words && expect_word.size() > 0)
+        @(posedge clk);
+      earlier = restarts_seen;
+      fabric_reset(reset_draw(0, 8));
+
+      // now and then a second one before the restart has gone out
+      if (reset_draw(0, 3) == 0) begin
+        repeat (reset_draw(0, 12)) @(posedge fclk);
+        fabric_reset(reset_draw(0, 8));
+      end
+      wait_restart(earlier);
+    end
+    wait_done();
+    gap_percent = 0;
+    ready_mode = 0;
   endtask
 
   // Compute resets with every slot valid and no credit at the fabric, and
