@@ -264,18 +264,22 @@ if [ ${#failures[@]} -gt 0 ]; then
 fi
 
 # RESET MOMENTS
-# What the drawn reset instants reached, summed over every log of a set and run.
-printf '\nReset edges by moment (falls of either reset, summed over the seeds):\n'
+# What the drawn reset instants reached, summed over every log of a set and run, for each reset.
+printf '\nFalls of each reset after power-up, by clock phase (quarters) and by port state, summed over the seeds:\n'
 for set in $REGRESS_SETS; do
   for run in $REGRESS_RUNS; do
-    cat "$out/$set/$run".*.log 2>/dev/null | awk -v name="$set $run" '
-      /^reset moments: clk quarters/ {
-        gsub(",", ""); for (q = 0; q < 4; q++) { clk[q] += $(5 + q); fclk[q] += $(11 + q) } next }
-      /^reset moments: [0-9]+ / { count = $3; $1 = $2 = $3 = ""; sub(/^ +/, ""); kind[$0] += count; if (!(($0) in seen)) { seen[$0] = 1; order[++kinds] = $0 } }
-      END {
-        line = sprintf("  %-28s clk quarters %d %d %d %d, fclk quarters %d %d %d %d", name, clk[0], clk[1], clk[2], clk[3], fclk[0], fclk[1], fclk[2], fclk[3])
-        for (k = 1; k <= kinds; k++) line = line sprintf(", %s %d", order[k], kind[order[k]])
-        print line }'
+    for reset in rst_n frst_n; do
+      cat "$out/$set/$run".*.log 2>/dev/null | awk -v name="$set $run $reset" -v tag="reset moments $reset:" '
+        index($0, tag) != 1 { next }
+        { $0 = substr($0, length(tag) + 2) }
+        /^clk quarters/ { gsub(",", ""); for (q = 0; q < 4; q++) { clk[q] += $(3 + q); fclk[q] += $(9 + q) } next }
+        { count = $1; $1 = ""; sub(/^ +/, ""); kind[$0] += count; if (!($0 in seen)) { seen[$0] = 1; order[++kinds] = $0 } }
+        END {
+          line = sprintf("  %-34s clk %d %d %d %d, fclk %d %d %d %d", name, clk[0], clk[1], clk[2], clk[3],
+                         fclk[0], fclk[1], fclk[2], fclk[3])
+          for (k = 1; k <= kinds; k++) line = line sprintf(", %s %d", order[k], kind[order[k]])
+          print line }'
+    done
   done
 done
 
