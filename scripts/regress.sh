@@ -264,12 +264,14 @@ if [ ${#failures[@]} -gt 0 ]; then
 fi
 
 # RESET MOMENTS
-# What the drawn reset instants reached, summed over every log of a set and run, for each reset.
+# What the drawn reset instants reached, summed over every log of a set and run, for each reset. Verilator pads
+# the reset's name to the longer one.
 printf '\nFalls of each reset after power-up, by clock phase (quarters) and by port state, summed over the seeds:\n'
 for set in $REGRESS_SETS; do
   for run in $REGRESS_RUNS; do
     for reset in rst_n frst_n; do
       cat "$out/$set/$run".*.log 2>/dev/null | awk -v name="$set $run $reset" -v tag="reset moments $reset:" '
+        { sub(/^reset moments +/, "reset moments ") }
         index($0, tag) != 1 { next }
         { $0 = substr($0, length(tag) + 2) }
         /^clk quarters/ { gsub(",", ""); for (q = 0; q < 4; q++) { clk[q] += $(3 + q); fclk[q] += $(9 + q) } next }
