@@ -641,19 +641,24 @@ The bench's allowances follow from the block:
   reset masks from the third edge on (see "Resets" in the interface note).
   From that edge the bench allows exactly one restart.
 
+With a seed, ``random``, ``comp_reset`` and ``fab_reset`` also draw the
+instant of every reset edge, as described below.
+
 Every reset edge lies at least 1 ps away from every edge of both clocks, and
 the bench fails any reset edge that shares a time step with a clock edge,
 whichever of the two runs first. Both simulators place the bench's delays at
-1 ps. Verilator 5 reads ``$realtime`` as whole nanoseconds inside a product,
+1 ps. Verilator 5.046 reads ``$realtime`` as whole nanoseconds inside a product,
 so the bench copies the time into a variable before it scales it. Without a
 seed every reset edge comes 1 ps after a falling edge of ``clk`` (3 ps where
 that lands on an ``fclk`` edge). A run with ``+seed=N`` draws the instant of
 each reset edge from a stream of its own: up to 32 more ``clk`` cycles, then
-either edge of ``clk`` and 1 ps to half a period after it. Over many seeds
-the resets land at every phase of both clocks and in every traffic state,
-and each run prints its reset moments by clock phase and by what the ports
-were doing (a fill in mid-packet, a header waiting, a credit or an output
-word on its port, a command waiting, a restart pending, or nothing).
+either edge of ``clk`` and 1 ps to half a period after it. Each run prints
+the falls of each reset by the quarter of each clock's period and by what
+the ports were doing (a fill in mid-packet, a header waiting, a credit, an
+output word taken or held, a command waiting, a restart pending, or
+nothing). Over 100 seeds the compute resets of ``comp_reset`` and the
+fabric resets of ``fab_reset`` each fell in every quarter of both periods
+and in every one of these states (run r13).
 
 Every random draw of the bench is a statement of its own, so one seed draws
 the same stimulus in Verilator and in our simulator. Each run prints a digest
@@ -697,7 +702,10 @@ clock.
        that finished with all its tiles kept. Numbering must carry on. A fill
        and a command in the first cycle after. Five rounds with renders A and
        B accepted under ``out_ready`` low and a fabric reset while A's last
-       words wait in the pipeline
+       words wait in the pipeline. With a seed, four more fabric resets at
+       drawn moments of running traffic (drawn fill gaps, angles,
+       ``out_ready`` patterns and word counts), one in four followed by a
+       second reset before the restart has gone out
    * - edges
      - origins (0, 0) and (-5.5, -3.25), blocks past the right and bottom
        edges, a 30 degree picture with corners outside, outside flag. Every

@@ -147,5 +147,27 @@ Utilization is over the L-shaped core.
      - 41,222 / 6,797 um2, 47.3% of rows (grade)
      - `r12_release_1_2.rst <r12_release_1_2.rst>`_
 
+   * - r13
+     - 784286d to 0c597fe
+     - testbench only, on the working build: reset guard, one stimulus per seed, seed regression (687 runs, and 6,600 on 1,000 seeds), bench cases, allowances; no layout change
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r13_bench_seeds.rst <r13_bench_seeds.rst>`_
+
+   * - r14
+     - aeb7348
+     - release 1.0, the ECO of release 1.1 and the 1.25 GHz grade from a clean checkout with the new bench, whole sign-off of all three, recorded, SIGNOFF PASS on each; DEFs unchanged
+     - +26.9 (sign-off, grade)
+     - 0
+     - +11.6 (sign-off, grade)
+     - 0
+     - 0 router, 0 deck markers
+     - 41,222 / 6,797 um2, 47.3% of rows (grade)
+     - `r14_record_1_3.rst <r14_record_1_3.rst>`_
+
 ``signoff.csv`` holds the figures that the sign-off command recorded on the
 last whole run (``make signoff SIGNOFF_FLAGS=--record``).

@@ -16,6 +16,16 @@ purple; coefficients brown; output queue pink; fill and credit FIFOs olive;
 clock tree and resets dark grey. Banks grey, signal pins black, the free
 notch hatched. Drawn by `make grade-outputs` (`unit-picture`).
 
+Release 1.3 changes the testbench alone. Its guard now keeps every reset
+edge off both clock grids in both simulators (in Verilator it read the time
+as whole nanoseconds, so a reset could land on an `fclk` edge, as random
+seed 30 showed), one seed draws one stimulus in both simulators, the
+seeded runs draw the instant of every reset, and `make regress` runs them
+over many seeds. The port-timing check allows no delay, and the second
+restart near two close compute resets is allowed only where the RTL can
+send it. The RTL, constraints, flow and all three layouts are those of
+release 1.2.
+
 Release 1.2 adds a faster speed grade: release 1.1's function and cycle
 behaviour with the compute clock at 1.25 GHz (800 ps), laid out again from
 synthesis in release 1.0's outline, pins and abstract, so that the chip can
@@ -25,12 +35,29 @@ earlier releases stay buildable as they were: `make` rebuilds release 1.0's
 routed DEF (sha256 `40803ae4...cfd6`, as in runs r06 to r12) and the
 ECO's (sha256 `5db84386...0329`, as in runs r08 to r12) unchanged.
 
-This is **release 1.2** (tag `v1.2`, commit 6f7be7d). The release run r12
-built all three layouts from a clean checkout of it and gave SIGNOFF PASS
-with `--release` on each (30 checks for the grade, 31 for the ECO's layout,
-30 for release 1.0's), nothing pending, and every own check passed on all
-three layouts. The figures below come from that run, whose layouts equal
-those of the recorded run r11 (same DEF checksums).
+This is **release 1.3** (tag `v1.3`). The recorded run r14 built all
+three layouts from a clean checkout of commit aeb7348, which holds the new
+bench, and gave SIGNOFF PASS on each, with every own check passing and all
+three routed DEFs equal to release 1.2's. The testbench's figures come from
+runs r13 and r14. Release 1.2 (tag `v1.2`, commit 6f7be7d) was released by
+run r12, and the grade's figures below come from that run; run r14 measured
+the same.
+
+### Release 1.3, the testbench
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Random seed 30 | passes in both simulators on releases 1.0 and 1.1 | passes in all four (`make bench-cases`) | r13 |
+| Reset edges | off both clock grids in both simulators | none in the time step of a clock edge in 687 regression runs and 6,600 longer ones; the old guard fails that check | r13 |
+| One stimulus per seed | equal digests in both simulators | 300 of 300 seeds (100 of each seeded run), 3,000 of 3,000 in the longer run; the old draw order differs on all of seeds 1 to 10 | r13 |
+| Seed regression, patched RTL | at least 100 seeds of each run in each simulator | 600 of 600 runs pass (100 seeds of `random`, `comp_reset`, `fab_reset` in each) | r13 |
+| Seed regression, release 1.0's RTL | at least 20 seeds of each run | 60 of 60 pass | r13 |
+| Seed regression, final netlists | at least 3 seeds of each run at each layout's clock | 27 of 27 pass | r13 |
+| Regression on a bad input | fails | a reset synchronizer with an asynchronous assertion fails 302 of 600 runs | r13 |
+| Coverage, every configuration | 90% of lines and branches | 100% lines; branches 99.75% (release 1.0), 99.76% (release 1.1 and grade) | r14 |
+| Mutants, every configuration | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 on each | r14 |
+| Sign-off of every layout with the new bench | SIGNOFF PASS | SIGNOFF PASS on all three, every own check passes | r14 |
+| Routed DEFs | unchanged | release 1.0 `40803ae4...cfd6`, release 1.1 `5db84386...0329`, grade `0498401c...8cb4` | r14 |
 
 ### Release 1.2, the 1.25 GHz grade
 
@@ -127,9 +154,11 @@ in the flow settings and in the specification's limits.
 ## Closed
 
 The specification, interface note, integration notes, review table (R1 to
-R38) and protocol models; the reference model and the testbench (twelve
+R44) and protocol models; the reference model and the testbench (twelve
 runs, with port-timing, fabric-model and test-mode checks, and the output
-range's cases from release 1.1); the RTL, frozen at commit edbc37e for
+range's cases from release 1.1), its reset guard, stimulus digest and
+seeded reset instants, the seed regression and the bench's named cases
+(release 1.3); the RTL, frozen at commit edbc37e for
 release 1.0 and patched by `eco/rtl.patch` for release 1.1 and the grade;
 synthesis, scan, floorplan at the frozen outline, power grid, clock tree,
 routing and GDS; the ECO of release 1.1 on release 1.0's final database;
@@ -172,15 +201,13 @@ SLVT shares) on all three layouts.
 - The grade's floorplan drop run loads the cells at the grade's measured
   17.9 mW; with release 1.0's older 22.3 mW scaled to 1.25 GHz it would
   read 2.57% against its own 2.5% bar (sign-off reads 2.20% against 3%).
-- The testbench's port-timing assertion allows 0.1 ns after a clock edge,
-  and near two close compute resets it allows two restarts. Its guard that
-  keeps reset edges off the `fclk` edges counts whole nanoseconds in the
-  simulator that sign-off uses, so it does not keep them apart: with
-  `+seed=30` (not a sign-off run) the random run fails a port check on
-  release 1.0's RTL and bench as on release 1.1's.
-- The random runs draw a different stimulus in the two simulators for one
-  seed, because one expression's random calls are evaluated in another
-  order; both pass.
+- The testbench keeps every reset edge at least 1 ps off both clock grids,
+  so a reset in the same instant as a clock edge is never simulated. The
+  interface note's table of transfers in the edge of a reset comes from
+  the RTL. The bench models no metastability: a reset synchronizer with
+  one stage less passes it.
+- The seed regression runs 3 seeds of each run on the final netlists, in
+  the simulator only; the RTL sets run 100 to 1,000 seeds.
 - In the random runs 3% to 13% of the words are limited by a random
   `CLIP` range, so their filter result is checked only inside it.
 - Release 1.0's bench, kept unchanged, writes random data to addresses
@@ -241,7 +268,14 @@ grade`, `make grade-outputs` and `make grade-checks` do the same for the
 grade. `make paths` (and `make grade-paths`) reports the worst paths by mode
 and corner, and `make grade-paths-stage PATHS_STAGE=scan_stitch` those of an
 earlier stage by unit. `make model` runs the protocol models (needs the
-Debian package `rumur`; outside CI).
+Debian package `rumur`; outside CI). `make regress` runs the random and
+both reset runs of the testbench over many seeds in Verilator and in the
+simulator, on the RTL and on each layout's final netlist, and compares the
+two simulators' stimulus digests seed by seed (about 4 minutes; outside
+CI). `make bench-cases` runs the bench's named cases: random seed 30 in
+both simulators, and the bad inputs on which each of the bench's newer
+checks must fail (about 8 minutes; outside CI). `make time-probe` shows
+where each simulator places the bench's delays and how it reads the time.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only SIGNOFF PASS counts. The synthesis, place-and-route, simulation and
@@ -262,7 +296,7 @@ equivalence tools, their versions and the step each runs are listed in
 | `tools/` | tool commands, synthesis script, equivalence job |
 | `signoff/` | sign-off configurations of release 1.0, of the ECO and of the grade, the specification's limits, bump feed points |
 | `model/` | protocol models |
-| `scripts/` | own checks and the power report |
+| `scripts/` | own checks, the power report, the seed regression and the bench cases |
 | `doc/` | specification, interface note, integration notes, review table |
 | `runs/` | run table and records |
-| `tests/cases/` | bad inputs for the own checks |
+| `tests/` | the time probe; in `cases/` bad inputs for the own checks and the bench, and the bench's named cases |
