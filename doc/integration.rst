@@ -76,6 +76,12 @@ Clocks and resets
   each does), and both must be low together once after power-up.
   ``fill_tready`` and ``crd_valid`` fall two or three ``fclk`` edges after
   ``rst_n`` does, and a beat or credit passed in between counts.
+- ``cmd_ready`` and ``out_valid`` fall at once with ``rst_n``, and
+  ``fill_tready`` and ``crd_valid`` at once with ``frst_n``, so a transfer
+  in the edge of that assertion may happen or not. The sequencer and the
+  output sink must be reset by ``rst_n`` too, or ignore what they capture in
+  that edge, as the fabric does with ``frst_n`` (see "Transfers in the edge
+  of a reset" in the interface note).
 - The port budgets count from the mean clock arrival at the block's
   registers: command 355 ps, output 400 ps, fill and credits 680 ps, with
   0 ps on the hold side, both ways on every interface.
