@@ -361,6 +361,10 @@ with the final bench of 354a6e0 from a clean checkout):
 The whole sign-off of the recorded run r14 ran every bench run on the
 synthesized and final netlists of each layout (``gatesim``) with this bench.
 
+Release 1.0's new bench also passes all twelve sign-off runs on the patched
+RTL in our simulator, so its random writes above 0x08 still draw no 0x09
+there.
+
 What was not run
 ----------------
 

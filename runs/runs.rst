@@ -169,5 +169,16 @@ Utilization is over the L-shaped core.
      - 41,222 / 6,797 um2, 47.3% of rows (grade)
      - `r14_record_1_3.rst <r14_record_1_3.rst>`_
 
+   * - r15
+     - 4cd796e (v1.3)
+     - release: all three layouts from a clean checkout, whole sign-off of all three with ``--release``, SIGNOFF PASS on each; DEFs unchanged
+     - +26.9 (sign-off, grade)
+     - 0
+     - +11.6 (sign-off, grade)
+     - 0
+     - 0 router, 0 deck markers
+     - 41,222 / 6,797 um2, 47.3% of rows (grade)
+     - `r15_release_1_3.rst <r15_release_1_3.rst>`_
+
 ``signoff.csv`` holds the figures that the sign-off command recorded on the
 last whole run (``make signoff SIGNOFF_FLAGS=--record``).

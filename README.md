@@ -32,16 +32,18 @@ synthesis in release 1.0's outline, pins and abstract, so that the chip can
 place either grade in the same spot. Release 1.1 added a programmable
 output range (register `CLIP`) as an ECO on release 1.0's layout. Both
 earlier releases stay buildable as they were: `make` rebuilds release 1.0's
-routed DEF (sha256 `40803ae4...cfd6`, as in runs r06 to r12) and the
-ECO's (sha256 `5db84386...0329`, as in runs r08 to r12) unchanged.
+routed DEF (sha256 `40803ae4...cfd6`, as in runs r06 to r15) and the
+ECO's (sha256 `5db84386...0329`, as in runs r08 to r15) unchanged.
 
-This is **release 1.3** (tag `v1.3`). The recorded run r14 built all
-three layouts from a clean checkout of commit aeb7348, which holds the new
-bench, and gave SIGNOFF PASS on each, with every own check passing and all
-three routed DEFs equal to release 1.2's. The testbench's figures come from
-runs r13 and r14. Release 1.2 (tag `v1.2`, commit 6f7be7d) was released by
-run r12, and the grade's figures below come from that run; run r14 measured
-the same.
+This is **release 1.3** (tag `v1.3`, commit 4cd796e). The release run r15
+built all three layouts from a clean checkout of it and gave SIGNOFF PASS
+with `--release` on each (30 checks for the grade, 31 for the ECO's layout,
+30 for release 1.0's), nothing pending, every own check passed on all three
+layouts, and all three routed DEFs equal release 1.2's. The recorded run
+r14 (commit aeb7348) had done the same with `--record`. The testbench's
+figures come from runs r13 to r15. Release 1.2 (tag `v1.2`, commit 6f7be7d)
+was released by run r12; the grade's figures below come from that run, and
+runs r14 and r15 measured the same.
 
 ### Release 1.3, the testbench
 
@@ -54,10 +56,10 @@ the same.
 | Seed regression, release 1.0's RTL | at least 20 seeds of each run | 60 of 60 pass | r13 |
 | Seed regression, final netlists | at least 3 seeds of each run at each layout's clock | 27 of 27 pass | r13 |
 | Regression on a bad input | fails | a reset synchronizer with an asynchronous assertion fails 302 of 600 runs | r13 |
-| Coverage, every configuration | 90% of lines and branches | 100% lines; branches 99.75% (release 1.0), 99.76% (release 1.1 and grade) | r14 |
-| Mutants, every configuration | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 on each | r14 |
-| Sign-off of every layout with the new bench | SIGNOFF PASS | SIGNOFF PASS on all three, every own check passes | r14 |
-| Routed DEFs | unchanged | release 1.0 `40803ae4...cfd6`, release 1.1 `5db84386...0329`, grade `0498401c...8cb4` | r14 |
+| Coverage, every configuration | 90% of lines and branches | 100% lines; branches 99.75% (release 1.0), 99.76% (release 1.1 and grade) | r15 |
+| Mutants, every configuration | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 on each | r15 |
+| Sign-off of every layout with the new bench | SIGNOFF PASS | SIGNOFF PASS with `--release` on all three, nothing pending, every own check passes | r15 |
+| Routed DEFs | unchanged | release 1.0 `40803ae4...cfd6`, release 1.1 `5db84386...0329`, grade `0498401c...8cb4` | r14, r15 |
 
 ### Release 1.2, the 1.25 GHz grade
 
@@ -91,8 +93,8 @@ r10's record.
 Release 1.1 is tag `v1.1`, commit 8b1bdb4. Its release run r09 built it
 from a clean checkout and gave SIGNOFF PASS with `--release` (31 checks,
 `frozen` included, nothing pending), and every own check passed on it. The
-runs r11 and r12 rebuilt the same layout (same DEF checksum) and passed
-again, r12 with `--release`. `make eco-outputs` builds it and its views into
+runs r11, r12, r14 and r15 rebuilt the same layout (same DEF checksum) and
+passed again, r12 and r15 with `--release`. `make eco-outputs` builds it and its views into
 `build/carmanah_mas_clip/`, and `signoff run signoff/carmanah_mas_clip.toml`
 signs it off.
 
@@ -124,8 +126,8 @@ signs it off.
 Release 1.0 is tag `v1.0`, commit 898a6f8. Its release run r07 built it
 from a clean checkout and gave SIGNOFF PASS with `--release` (30 checks,
 nothing pending), and every own check passed on the same layout. Runs r08
-to r12 rebuilt the same layout (same DEF checksum) and passed again, r09
-and r12 with `--release`. `make final gds views` builds release 1.0's
+to r15 rebuilt the same layout (same DEF checksum) and passed again, r09,
+r12 and r15 with `--release`. `make final gds views` builds release 1.0's
 layout and views into `build/carmanah_mas/`, and `signoff run
 signoff/carmanah_mas.toml` signs it off; `git checkout v1.0` gives its
 sources and documents as released. The RTL is
@@ -210,9 +212,10 @@ SLVT shares) on all three layouts.
   the simulator only; the RTL sets run 100 to 1,000 seeds.
 - In the random runs 3% to 13% of the words are limited by a random
   `CLIP` range, so their filter result is checked only inside it.
-- Release 1.0's bench, kept unchanged, writes random data to addresses
-  above 0x08 and its model ignores them; a draw of 0x09 would fail on the
-  RTL of release 1.1. Its two seeds draw none.
+- Release 1.0's bench writes random data to addresses above 0x08 and its
+  model ignores them; a draw of 0x09 would fail on the RTL of release 1.1.
+  Its sign-off runs draw none: all twelve pass on the patched RTL in the
+  simulator (run r13).
 - The ECO's scan chain 7 holds 600 flops against 579 or 580 in the others
   (3.6%, within the 5% balance).
 - Sign-off's comparison of the RTL with the synthesized netlist rests 61
