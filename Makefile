@@ -43,6 +43,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include eco/eco.mk
 include flow/grade.mk
+include flow/lp.mk
 include scripts/regress.mk
 
 # SYNTHESIS

@@ -7,8 +7,12 @@ FLOW_GRADE_SETTINGS ?=
 FLOW_GRADE_INPUTS ?=
 FLOW_COMMON := flow/settings.tcl $(FLOW_GRADE_SETTINGS) $(FLOW_GRADE_INPUTS) $(FLOW_SCRIPTS)/load.tcl
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
+# Spare cells, where a layout carries them, are placed in a stage of their own between the stitched placement
+# and the tree.
+SPARE_CELLS ?= no
+CTS_INPUT := $(if $(filter yes,$(SPARE_CELLS)),spares,scan_stitch)
 FLOW_ENV = DESIGN=$(TOP) DESIGN_BUILD=$(DESIGN_BUILD) NETLIST=$(FLOW_INPUT_NETLIST) FUNC_SDC=$(FUNC_SDC) \
-  SHIFT_SDC=$(SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_GRADE_SETTINGS=$(FLOW_GRADE_SETTINGS)
+  SHIFT_SDC=$(SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_GRADE_SETTINGS=$(FLOW_GRADE_SETTINGS) CTS_INPUT=$(CTS_INPUT)
 FLOW_INPUT_NETLIST ?= $(SYNTH_NETLIST)
 
 stage_odb = $(DESIGN_BUILD)/$(1)/$(TOP).odb
@@ -55,7 +59,14 @@ $(call stage_odb,scan_stitch): $(DESIGN_BUILD)/scan_stitch/inputs.sha256
 PLACED_DEF := $(DESIGN_BUILD)/scan_stitch/$(TOP).def
 $(PLACED_DEF): $(call stage_odb,scan_stitch)
 
-$(eval $(call stage_inputs,cts,$(call stage_odb,scan_stitch) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) \
+ifeq ($(SPARE_CELLS),yes)
+$(eval $(call stage_inputs,spares,$(call stage_odb,scan_stitch) $(FUNC_SDC) $(FLOW_COMMON) $(FLOW_SCRIPTS)/spares.tcl,))
+$(call stage_odb,spares): $(DESIGN_BUILD)/spares/inputs.sha256
+	$(call run_stage,spares)
+	@tail -1 $(DESIGN_BUILD)/spares/groups.txt
+endif
+
+$(eval $(call stage_inputs,cts,$(call stage_odb,$(CTS_INPUT)) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) \
   $(FLOW_SCRIPTS)/cts.tcl,))
 $(call stage_odb,cts): $(DESIGN_BUILD)/cts/inputs.sha256
 	$(call run_stage,cts)
@@ -105,11 +116,12 @@ $(ROUTED_PICTURE): $(FINAL_DEF) $(FLOW_SCRIPTS)/picture.tcl
 CHECK_FLOORPLAN = CHECK_DEF=$(1) CHECK_SETTINGS=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
   $(PNR) scripts/check_floorplan.tcl
 
-.PHONY: floorplan pdn ir place cts route final gds picture routed-picture check-floorplan check-floorplan-cases
+.PHONY: floorplan pdn ir place spares cts route final gds picture routed-picture check-floorplan check-floorplan-cases
 floorplan: $(call stage_odb,floorplan)
 pdn: $(call stage_odb,pdn)
 ir: $(DESIGN_BUILD)/ir/ir.txt
 place: $(PLACED_DEF)
+spares: $(call stage_odb,spares)
 cts: $(call stage_odb,cts)
 route: $(call stage_odb,route)
 final: $(call stage_odb,final)

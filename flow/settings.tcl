@@ -132,6 +132,9 @@ set clock_max_skew 40
 set bank_clock_pin clk
 set bank_clock_port clk
 set hold_margin 10
+# Stages that repair hold, and delay cells that the placement bars but hold repair may use
+set hold_repair_stages {cts route final}
+set hold_cells {}
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 
 # ROUTING

@@ -1,7 +1,7 @@
 set corners {slow fast}
 source [file dirname [info script]]/load.tcl
 
-load_stage scan_stitch
+load_stage [expr {[info exists ::env(CTS_INPUT)] ? $::env(CTS_INPUT) : "scan_stitch"}]
 read_constraints
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_wire_rc -clock -layer $clock_wire_layer
@@ -112,7 +112,9 @@ repair_design -case_ports
 # REPAIR
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+if {"cts" in $hold_repair_stages} {
+  repair_hold $hold_margin
+}
 detailed_placement
 check_placement
 

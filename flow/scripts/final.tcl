@@ -14,7 +14,14 @@ set rc_rules $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rc_rules
 read_modes
 report_stage_timing routed
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rc_rules]
+set routed_args [list -hold_margin $hold_margin -extract_args [list -ext_model_file $rc_rules]]
+if {"final" ni $hold_repair_stages} {
+  lappend routed_args -skip_hold
+}
+if {$hold_cells ne {}} {
+  unset_dont_use $hold_cells
+}
+repair_routed_timing {*}$routed_args
 
 # FILL
 filler_placement $fill_masters

@@ -190,6 +190,18 @@ proc report_stage_timing {stage} {
   close $report
 }
 
+# Hold repair with the delay cells of the settings, which the placement's bar keeps from setup repair after it.
+proc repair_hold {margin} {
+  global hold_cells place_dont_use
+  if {$hold_cells ne {}} {
+    unset_dont_use $hold_cells
+  }
+  repair_timing -hold -hold_margin $margin
+  if {$hold_cells ne {}} {
+    set_dont_use $place_dont_use
+  }
+}
+
 proc matches_any {patterns name} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} {

@@ -23,7 +23,9 @@ report_stage_timing global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+if {"route" in $hold_repair_stages} {
+  repair_hold $hold_margin
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
