@@ -45,6 +45,7 @@ include eco/eco.mk
 include flow/grade.mk
 include flow/lp.mk
 include scripts/regress.mk
+include scripts/recovery.mk
 
 # SYNTHESIS
 $(eval $(call stage_inputs,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_INPUTS),$(SYNTH_SETTINGS)))
