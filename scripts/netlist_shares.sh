@@ -30,6 +30,7 @@ cells=$(field cells)
 slvt=$(field slvt_cells)
 flops=$(field flops)
 gated=$(field gated_flops)
+spares=$(field spare_cells)
 [ "${cells:-0}" -gt 0 ] && [ "${flops:-0}" -gt 0 ] || cannot_run "no cells or no flops in $netlist"
 
 read -r gated_pct slvt_pct verdict <<< "$(awk -v gated="$gated" -v flops="$flops" -v slvt="$slvt" -v cells="$cells" \
@@ -43,6 +44,8 @@ if [ -s "$out"/ungated.txt ]; then
   echo "  ungated flops by module:"
   sed 's/\\//g; s/^\([^.$]*\)[.$].*/\1/' "$out"/ungated.txt | sort | uniq -c | sort -rn | head -12 | sed 's/^/  /'
 fi
+left_out=""
+[ "${spares:-0}" -gt 0 ] && left_out=", $spares spare cells left out"
 echo "netlist_shares: $verdict gated flops $gated of $flops ($gated_pct%, at least $GATED_MIN_PCT%)," \
-  "SLVT cells $slvt of $cells ($slvt_pct%, at most $SLVT_MAX_PCT%)"
+  "SLVT cells $slvt of $cells ($slvt_pct%, at most $SLVT_MAX_PCT%)$left_out"
 [ "$verdict" = PASS ] || exit 1

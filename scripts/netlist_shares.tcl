@@ -42,7 +42,9 @@ proc clock_source {iterm} {
   return open
 }
 
+# Spare cells for later fixes are counted apart: they are no part of the function and their clock pins are tied.
 set cells 0
+set spares 0
 set slvt 0
 set flops 0
 set gated 0
@@ -51,6 +53,10 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {[lsearch -exact {CORE CORE_TIEHIGH CORE_TIELOW} [$master getType]] < 0} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    continue
+  }
   incr cells
   if {[string match *_SL $name]} {
     incr slvt
@@ -70,6 +76,7 @@ puts $report "cells $cells"
 puts $report "slvt_cells $slvt"
 puts $report "flops $flops"
 puts $report "gated_flops $gated"
+puts $report "spare_cells $spares"
 foreach name $ungated {
   puts $report "ungated $name"
 }

@@ -32,6 +32,7 @@ SCAN_LAYOUT=$layout SCAN_DIR=$out SCAN_EDITS="$edits" timeout 600 $PNR "$script_
 
 scan_flops=$(awk '$1 == "scan_flops" { print $2 }' "$out"/flops.txt)
 chained=$(awk '$1 == "chained" { print $2 }' "$out"/flops.txt)
+spare_flops=$(awk '$1 == "spare_flops" { print $2 }' "$out"/flops.txt)
 problems=$(awk -F'\t' 'NR > 1 && $4 != "scan_in[" $1 "]" { printf "chain %s leads back to %s; ", $1, $4 }' "$out"/chains.tsv)
 [ "$chained" = "$scan_flops" ] || problems+="$chained of $scan_flops scan flops on chains; "
 
@@ -51,6 +52,7 @@ wrong=$(awk '/^SCAN chain/ { sum += $(NF - 4) } END { print sum + 0 }' "$out"/si
 lengths=$(awk -F'\t' 'NR > 1 { print $2 }' "$out"/chains.tsv | sort -n | sed -n '1p;$p' | paste -sd-)
 chains=$(($(wc -l < "$out"/chains.tsv) - 1))
 figure="$chained of $scan_flops scan flops on $chains chains of $lengths flops, $wrong bits wrong"
+[ "${spare_flops:-0}" -gt 0 ] && figure+=", $spare_flops spare flops left out"
 if [ -n "$problems" ]; then
   echo "scan_shift: FAIL $figure: ${problems%; }"
   exit 1

@@ -61,13 +61,20 @@ for {set chain 0} {[set port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"}
 }
 close $table
 
+# Spare flops for later fixes belong to no chain.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 set summary [open $out/flops.txt w]
 puts $summary "scan_flops $scan_flops"
 puts $summary "chained $chained"
+puts $summary "spare_flops $spare_flops"
 close $summary
