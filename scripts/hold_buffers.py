@@ -1,0 +1,111 @@
+import argparse
+import csv
+import os
+import re
+import sys
+
+MODES = ("func", "shift")
+HEADER = ["buffer", "master", "end", "slack_ps", "delay_ps"]
+FLAVOUR_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+SHOWN = 5
+
+
+def cannot_run(message):
+    print(f"hold_buffers: FAIL cannot run: {message}")
+    sys.exit(2)
+
+
+def short_master(master):
+    match = FLAVOUR_SUFFIX.search(master)
+    if not match:
+        return master
+    return master[:match.start()] + ("" if match.group(1) == "R" else "_" + match.group(1))
+
+
+def read_mode(path):
+    if not os.path.isfile(path):
+        cannot_run(f"no table {path}")
+    with open(path) as file:
+        reader = csv.DictReader(file, delimiter="\t")
+        if reader.fieldnames != HEADER:
+            cannot_run(f"{path} has not the header {' '.join(HEADER)}")
+        rows = {}
+        for row in reader:
+            try:
+                row["slack"] = float(row["slack_ps"]) if row["slack_ps"] else None
+                row["delay"] = float(row["delay_ps"]) if row["delay_ps"] else None
+            except ValueError:
+                cannot_run(f"{path}: figure not understood for {row['buffer']}")
+            rows[row["buffer"]] = row
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--run", required=True)
+    parser.add_argument("--layout-count", type=int)
+    parser.add_argument("--margin", type=float, required=True)
+    parser.add_argument("--max", type=int, required=True)
+    parser.add_argument("--table", required=True)
+    args = parser.parse_args()
+
+    modes = {mode: read_mode(os.path.join(args.run, f"needed_{mode}.tsv")) for mode in MODES}
+    names = sorted(modes["func"], key=lambda name: int(name[4:]))
+    if set(modes["shift"]) != set(names):
+        cannot_run("the two modes list different hold buffers")
+    if args.layout_count is not None and len(names) != args.layout_count:
+        cannot_run(f"the timer found {len(names)} hold buffers, the layout holds {args.layout_count}")
+
+    # NEED IN EITHER MODE
+    needed = set()
+    slack_without = {}
+    lines = []
+    for name in names:
+        for mode in MODES:
+            row = modes[mode][name]
+            without = None if row["slack"] is None else row["slack"] - row["delay"]
+            need = without is not None and without < args.margin
+            if need:
+                needed.add(name)
+            if without is not None:
+                slack_without[name] = min(without, slack_without.get(name, without))
+            lines.append([name, row["master"], mode, row["end"] or "-", row["slack_ps"] or "-",
+                          row["delay_ps"] or "-", "yes" if need else "no" if without is not None else "no path"])
+
+    with open(args.table + ".new", "w") as file:
+        file.write(f"# Hold buffers of the layout at the fast corner. Estimate with the wires as they are: a buffer is "
+                   f"needed when the slack of its worst hold path less its own delay there is under "
+                   f"{args.margin:g} ps in either mode.\n")
+        file.write("buffer\tmaster\tmode\tend\tslack_ps\town_delay_ps\tneeded\n")
+        for line in lines:
+            file.write("\t".join(line) + "\n")
+    os.replace(args.table + ".new", args.table)
+
+    # LINE
+    masters = {}
+    for name in names:
+        master = short_master(modes["func"][name]["master"])
+        masters[master] = masters.get(master, 0) + 1
+    by_master = ", ".join(f"{master} {count}" for master, count in sorted(masters.items()))
+    count = len(names)
+    problems = []
+    if count > args.max:
+        problems.append(f"{count - args.max} over the cap")
+    unneeded = [name for name in names if name not in needed]
+    if unneeded:
+        unneeded.sort(key=lambda name: -slack_without.get(name, float("inf")))
+        shown = [f"{name} ({slack_without[name]:.1f} ps without it)" if name in slack_without
+                 else f"{name} (no hold path)" for name in unneeded[:SHOWN]]
+        more = f" and {len(unneeded) - SHOWN} more" if len(unneeded) > SHOWN else ""
+        problems.append(f"{len(unneeded)} not needed: {', '.join(shown)}{more}")
+    verdict = "FAIL" if problems else "PASS"
+    line = (f"hold_buffers: {verdict} {count} hold buffers (at most {args.max}), {len(needed)} of them needed at the "
+            f"{args.margin:g} ps margin, by master: {by_master or 'none'}")
+    if problems:
+        line += "; " + "; ".join(problems)
+    print(line + "; an estimate with the wires as they are")
+    sys.exit(1 if problems else 0)
+
+
+if __name__ == "__main__":
+    main()
