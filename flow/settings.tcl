@@ -102,6 +102,7 @@ set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* ICG* DFFASRHQN* *_SL}
 # SCAN
 set scan_chains 16
 set scan_balance_pct 5.0
+set scan_order_by_gate 0                    ;# keep each clock gate's flops together in a chain
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
@@ -129,12 +130,19 @@ set clock_root_buffer BUFx8_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_sink_cluster 32
 set clock_max_skew 40
+set clock_cluster_diameter {}              ;# um, the tree builder's own when empty
+set clock_cap_derate {}                    ;# share of a tree cell's capacitance limit that it may drive
+set clock_max_slew {}                      ;# ps at the registers, the tree builder's aim when empty
 set bank_clock_pin clk
 set bank_clock_port clk
 set hold_margin 10
 # Stages that repair hold, and delay cells that the placement bars but hold repair may use
 set hold_repair_stages {cts route final}
 set hold_cells {}
+# Setup slack kept when the tree's stage gives the rest for power and area (empty: no recovery), and setup slack
+# that the final repair aims for
+set recover_setup_margin {}
+set final_setup_margin 0
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 
 # ROUTING

@@ -21,8 +21,18 @@ foreach inst [$block getInsts] {
 }
 
 # TREES
+set tree_args {}
+if {$clock_cluster_diameter ne {}} {
+  lappend tree_args -sink_clustering_max_diameter $clock_cluster_diameter
+}
+if {$clock_max_slew ne {}} {
+  lappend tree_args -max_slew $clock_max_slew
+}
+if {$clock_cap_derate ne {}} {
+  lappend tree_args -sink_buffer_max_cap_derate $clock_cap_derate
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-  -sink_clustering_size $clock_sink_cluster
+  -sink_clustering_size $clock_sink_cluster {*}$tree_args
 
 # Each bank joins the ungated leaf of its clock's tree nearest to its clock pin: a leaf whose buffers lead back
 # to the clock port through tree buffers alone.
@@ -112,6 +122,9 @@ repair_design -case_ports
 # REPAIR
 estimate_parasitics -placement
 repair_timing -setup
+if {$recover_setup_margin ne {}} {
+  repair_timing -recover_power 100 -setup_margin $recover_setup_margin
+}
 if {"cts" in $hold_repair_stages} {
   repair_hold $hold_margin
 }

@@ -15,6 +15,9 @@ extract_parasitics -for_timing -ext_model_file $rc_rules
 read_modes
 report_stage_timing routed
 set routed_args [list -hold_margin $hold_margin -extract_args [list -ext_model_file $rc_rules]]
+if {$final_setup_margin != 0} {
+  lappend routed_args -setup_margin $final_setup_margin
+}
 if {"final" ni $hold_repair_stages} {
   lappend routed_args -skip_hold
 }

@@ -10,6 +10,21 @@ set dbu [$block getDbUnitsPerMicron]
 # A flop belongs to the domain whose clock reaches its clock pin in the functional mode. The fabric flops fill
 # the last chains, and the chain where they run out continues with compute flops, so the chains cross from one
 # domain to the other once.
+# CLOCK GROUPS
+# A scan link between flops on different clock gates sees the skew between their branches of the tree, and
+# most hold buffers of release 1.1 sat on such links. Where the settings ask for it, the flops of one gate are
+# kept together in a chain, ordered among themselves, so that few links cross branches. A flop without a gate
+# is a group of its own.
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$inst getName]
+}
+
 set compute {}
 set fabric {}
 foreach inst [$block getInsts] {
@@ -17,11 +32,26 @@ foreach inst [$block getInsts] {
   set clocks [lmap clock [get_property [sta::db_to_sta_pin [$inst findITerm CLK]] clocks] { get_name $clock }]
   lassign [$inst getLocation] x y
   set flop [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  if {$scan_order_by_gate} {
+    lappend flop [clock_group $inst]
+  }
   switch -- $clocks {
     clk { lappend compute $flop }
     fclk { lappend fabric $flop }
     default { error "scan flop [$inst getName] is clocked by {$clocks}" }
   }
+}
+
+set group_sums [dict create]
+foreach flop [concat $compute $fabric] {
+  if {[llength $flop] < 4} break
+  lassign $flop inst x y group
+  if {[dict exists $group_sums $group]} {
+    lassign [dict get $group_sums $group] count sum_x sum_y
+  } else {
+    lassign {0 0.0 0.0} count sum_x sum_y
+  }
+  dict set group_sums $group [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
 }
 
 set total [expr {[llength $compute] + [llength $fabric]}]
@@ -42,6 +72,12 @@ set compute_sizes [lmap size $sizes share $fabric_sizes { expr {$size - $share} 
 # Each set of flops is cut in two across the longer side of its box, at the count that the chains on either
 # side hold, until every part is one chain's. The compute part of the crossing chain is the compute flops
 # nearest to its fabric part.
+proc group_centre {group axis} {
+  global group_sums
+  lassign [dict get $group_sums $group] count x y
+  expr {($axis == 1 ? $x : $y) / $count}
+}
+
 proc split_by_location {flops sizes} {
   if {[llength $sizes] == 1} {
     return [list $flops]
@@ -52,7 +88,12 @@ proc split_by_location {flops sizes} {
   set ys [lmap flop $flops { lindex $flop 2 }]
   set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -real -index [expr {$x_span >= $y_span ? 1 : 2}] $flops]
+  set axis [expr {$x_span >= $y_span ? 1 : 2}]
+  set sorted [lsort -real -index $axis $flops]
+  if {[llength [lindex $flops 0]] > 3} {
+    set sorted [lsort -real -index end [lmap flop $sorted { lappend flop [group_centre [lindex $flop 3] $axis] }]]
+    set sorted [lmap flop $sorted { lrange $flop 0 end-1 }]
+  }
   concat [split_by_location [lrange $sorted 0 [expr {$count - 1}]] [lrange $sizes 0 [expr {$half - 1}]]] \
     [split_by_location [lrange $sorted $count end] [lrange $sizes $half end]]
 }
@@ -75,12 +116,12 @@ foreach chain $fabric_indices {
   set part [dict get $fabric_parts $chain]
   set cx [expr {[tcl::mathop::+ {*}[lmap flop $part { lindex $flop 1 }]] / [llength $part]}]
   set cy [expr {[tcl::mathop::+ {*}[lmap flop $part { lindex $flop 2 }]] / [llength $part]}]
-  set near [lsort -real -index 3 [lmap flop $free {
+  set near [lsort -real -index end [lmap flop $free {
     lassign $flop inst x y
-    list $inst $x $y [expr {hypot($x - $cx, $y - $cy)}]
+    lappend flop [expr {hypot($x - $cx, $y - $cy)}]
   }]]
-  dict set compute_parts $chain [lmap flop [lrange $near 0 [expr {$share - 1}]] { lrange $flop 0 2 }]
-  set free [lmap flop [lrange $near $share end] { lrange $flop 0 2 }]
+  dict set compute_parts $chain [lmap flop [lrange $near 0 [expr {$share - 1}]] { lrange $flop 0 end-1 }]
+  set free [lmap flop [lrange $near $share end] { lrange $flop 0 end-1 }]
 }
 set compute_indices {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -96,15 +137,38 @@ foreach chain $compute_indices part $parts {
 # ends a chain, since its output would then leave the block, nor a chain's fabric part, whose last output
 # crosses to the compute domain.
 set strip 2.16
-proc serpentine {flops} {
-  global strip sync_first_stage
+proc serpentine_order {flops} {
+  global strip
   set keyed {}
   foreach flop $flops {
     lassign $flop inst x y
     set row [expr {int(floor($y / $strip))}]
     lappend keyed [list $inst [expr {$row % 2 ? -$x : $x}] $row]
   }
-  set order [lmap item [lsort -integer -index 2 [lsort -real -index 1 $keyed]] { lindex $item 0 }]
+  lmap item [lsort -integer -index 2 [lsort -real -index 1 $keyed]] { lindex $item 0 }
+}
+
+# Groups follow the serpentine of their centres, and the flops of each group their own.
+proc serpentine {flops} {
+  global sync_first_stage
+  if {[llength [lindex $flops 0]] > 3} {
+    set members [dict create]
+    foreach flop $flops {
+      dict lappend members [lindex $flop 3] [lrange $flop 0 2]
+    }
+    set centres {}
+    dict for {group group_flops} $members {
+      set x [expr {[tcl::mathop::+ {*}[lmap flop $group_flops { lindex $flop 1 }]] / [llength $group_flops]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap flop $group_flops { lindex $flop 2 }]] / [llength $group_flops]}]
+      lappend centres [list $group $x $y]
+    }
+    set order {}
+    foreach group [serpentine_order $centres] {
+      lappend order {*}[serpentine_order [dict get $members $group]]
+    }
+  } else {
+    set order [serpentine_order $flops]
+  }
   for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
     if {![string match $sync_first_stage [[lindex $order $last] getName]]} break
   }
