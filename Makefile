@@ -44,8 +44,10 @@ include scripts/checks.mk
 include eco/eco.mk
 include flow/grade.mk
 include flow/lp.mk
+include flow/spares.mk
 include scripts/regress.mk
 include scripts/recovery.mk
+include scripts/recovery_checks.mk
 
 # SYNTHESIS
 $(eval $(call stage_inputs,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_INPUTS),$(SYNTH_SETTINGS)))
@@ -79,15 +81,17 @@ early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(EARLY_INPUT) --out build/signoff-early
 
 # FULL SIGN-OFF
-# From a clean checkout: every stage to the GDS and the hand-off views of release 1.0, of the ECO of release 1.1
-# and of the 1.25 GHz grade, then for each layout the sign-off command and the own checks. All six run even when
-# another fails; the target fails if any does. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and
-# SIGNOFF_FLAGS=--release runs the release bars. The grade takes GRADE_SIGNOFF_FLAGS, the same by default, so
-# that a grade with an open item can run without the release bars while the releases keep them.
+# From a clean checkout: every stage to the GDS and the hand-off views of release 1.0, of the ECO of release 1.1,
+# of the 1.25 GHz grade and of the recovered layout, then for each layout the sign-off command and the own
+# checks. All eight run even when another fails; the target fails if any does. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv, and SIGNOFF_FLAGS=--release runs the release bars. The grade and the recovered layout take
+# GRADE_SIGNOFF_FLAGS and LP_SIGNOFF_FLAGS, the same by default, so that a layout with an open item can run
+# without the release bars while the releases keep them.
 SIGNOFF_FLAGS ?=
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 .PHONY: signoff
-signoff: $(FINAL_GDS) $(ROUTED_PICTURE) $(UNIT_PICTURE) views views-cases eco-outputs grade-outputs
+signoff: $(FINAL_GDS) $(ROUTED_PICTURE) $(UNIT_PICTURE) views views-cases eco-outputs grade-outputs lp-outputs
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(call stage_odb,final) || status=1; \
@@ -95,12 +99,15 @@ signoff: $(FINAL_GDS) $(ROUTED_PICTURE) $(UNIT_PICTURE) views views-cases eco-ou
 	$(ECO_MAKE) checks CHECK_LAYOUT=$(ECO_FINAL) || status=1; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS) || status=1; \
 	$(GRADE_MAKE) checks CHECK_LAYOUT=$(GRADE_FINAL) || status=1; \
+	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) $(LP_SIGNOFF_FLAGS) || status=1; \
+	$(LP_MAKE) $(LP_CHECKS) CHECK_LAYOUT=$(LP_FINAL) || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so that one run shows all of them; the last line counts them.
 CI_STEPS := bench eco-bench place check-floorplan check-floorplan-cases eq early \
-  grade-bench grade-place grade-check-floorplan grade-eq grade-early
+  grade-bench grade-place grade-check-floorplan grade-eq grade-early \
+  lp-place lp-check-floorplan lp-eq lp-early
 
 .PHONY: ci
 ci:

@@ -14,9 +14,13 @@ LP_BENCH_FILES := $(addprefix $(LP_SRC)/,$(BENCH_FILES))
 LP_FINAL := $(LP_BUILD)/final/$(TOP).odb
 LP_DESIGN := $(LP_SRC)/design.json
 
+# Up to 128 bits share a clock gate, half the gates of the releases on wide stages, so that the trunk of the tree
+# drives fewer sinks.
+LP_CLOCK_GATE_MAX_BITS := 128
+
 LP_MAKE = $(MAKE) --no-print-directory DESIGN_BUILD=$(LP_BUILD) RTL_FILES="$(LP_RTL_FILES)" \
   BENCH_FILES="$(LP_BENCH_FILES)" SIGNOFF_CONFIG=$(LP_CONFIG) FLOW_GRADE_SETTINGS=$(LP_SETTINGS) \
-  FLOW_GRADE_INPUTS=views/$(TOP).lef SPARE_CELLS=$(LP_SPARE_CELLS)
+  FLOW_GRADE_INPUTS=views/$(TOP).lef SPARE_CELLS=$(LP_SPARE_CELLS) SYNTH_CLOCK_GATE_MAX_BITS=$(LP_CLOCK_GATE_MAX_BITS)
 
 ifeq ($(DESIGN_BUILD),build/$(TOP))
 
@@ -39,19 +43,26 @@ lp-design: $(LP_DESIGN)
 $(addprefix lp-,$(LP_TARGETS)): lp-%: $(LP_DESIGN)
 	$(LP_MAKE) $*
 
-.PHONY: lp lp-outputs lp-checks lp-views-commit lp-bench lp-early
+.PHONY: lp lp-outputs lp-checks lp-checks-cases lp-views-commit lp-bench lp-early
 lp: lp-final
 
 lp-outputs: $(LP_DESIGN)
 	$(LP_MAKE) gds routed-picture unit-picture vt-picture views views-cases
+	$(LP_MAKE) spares-view CHECK_LAYOUT=$(LP_FINAL)
 
+# Release 1.0's own checks, and those of the spare cells.
+LP_CHECKS := checks check-spares check-hold-buffers check-targets
 lp-checks: $(LP_DESIGN)
-	$(LP_MAKE) checks CHECK_LAYOUT=$(LP_FINAL)
+	$(LP_MAKE) $(LP_CHECKS) CHECK_LAYOUT=$(LP_FINAL)
 
-# The recovered layout's timing models are kept in views/lp/; its abstract and outline are release 1.0's.
+lp-checks-cases: $(LP_DESIGN)
+	$(LP_MAKE) checks-cases check-spares-cases check-recovery-cases CHECK_LAYOUT=$(LP_FINAL)
+
+# The recovered layout's timing models and spare-cell list are kept in views/lp/; its abstract and outline are
+# release 1.0's.
 lp-views-commit: lp-outputs
 	@mkdir -p views/lp
-	cp $(LP_BUILD)/views/*.lib views/lp/
+	cp $(LP_BUILD)/views/*.lib $(LP_BUILD)/views/$(TOP)_spares.tsv views/lp/
 
 lp-bench: $(LP_DESIGN)
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out build/signoff-lp-bench
@@ -61,3 +72,20 @@ lp-early: lp-place
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --early $(LP_BUILD)/scan_stitch/$(TOP).def --out build/signoff-lp-early
 
 endif
+
+# HOLD PAIRS
+# The flow's fast-corner hold slack of every end of a final layout beside sign-off's, which must have run on it:
+# the hold margin must cover the flow's largest optimism on the ends near the margin. By default release 1.1's
+# layout, from which the margin was derived; PAIRS_LAYOUT=$(LP_FINAL) PAIRS_SIGNOFF=build/signoff/$(TOP)_lp
+# PAIRS_MARGIN=4 checks the recovered one.
+PAIRS_LAYOUT ?= $(ECO_FINAL)
+PAIRS_SIGNOFF ?= build/signoff/$(TOP)_clip
+PAIRS_MARGIN ?= 10
+PAIRS_DIR ?= $(LP_BUILD)/hold_pairs/$(notdir $(PAIRS_SIGNOFF))
+.PHONY: hold-pairs
+hold-pairs:
+	@mkdir -p $(PAIRS_DIR)
+	$(FLOW_ENV) DESIGN_BUILD=$(PAIRS_DIR) HOLD_LAYOUT=$(PAIRS_LAYOUT) HOLD_OUT=$(PAIRS_DIR)/flow.tsv \
+	  $(PNR) $(FLOW_SCRIPTS)/hold_ends.tcl > $(PAIRS_DIR)/flow.log 2>&1 || { tail -20 $(PAIRS_DIR)/flow.log; exit 1; }
+	python3 scripts/hold_pairs.py $(PAIRS_DIR)/flow.tsv $(PAIRS_SIGNOFF) $(PAIRS_MARGIN) $(PAIRS_DIR)/pairs.tsv \
+	  | tee $(PAIRS_DIR)/pairs.txt

@@ -9,6 +9,19 @@ set hold_margin 4
 set hold_repair_stages {final}
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# SCAN
+# Each clock gate's flops stay together in a chain, so that few links cross gated branches of the tree.
+set scan_order_by_gate 1
+
+# CLOCK TREE
+# Leaves aim at 60 ps at the slow corner, which keeps the registers' clock slew under sign-off's 60 ps at the
+# typical corner, and each leaf buffer then drives about twice the flops.
+set clock_max_slew 60
+
+# FINAL REPAIR
+# Sign-off read setup 6.5 ps better than the flow's extraction on release 1.1; 25 ps keeps the goal of 26.7 ps.
+set final_setup_margin 25
+
 # SPARE CELLS
 # Groups stand on a grid over the rows, at the finer pitch where the named cells nearest a point belong mostly
 # to a control unit. Where a cell is still farther from every group than the distance below, a group is added

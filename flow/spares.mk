@@ -16,6 +16,14 @@ $(CHECKS_DIR)/spares/result.txt: $(CHECKS_DIR)/spares/inputs.sha256
 
 $(SPARES_LIST): $(CHECKS_DIR)/spares/result.txt
 
+# The hand-off's copy of the list
+$(VIEWS_DIR)/$(TOP)_spares.tsv: $(SPARES_LIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: spares-view
+spares-view: $(VIEWS_DIR)/$(TOP)_spares.tsv
+
 .PHONY: check-spares check-spares-cases
 check-spares: $(CHECKS_DIR)/spares/result.txt
 

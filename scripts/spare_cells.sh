@@ -50,7 +50,7 @@ while read -r key rest; do
   esac
 done < "$report"
 [ -n "${spare_area:-}" ] && [ -n "${distance:-}" ] || cannot_run "no area or distance in $report"
-cells=$(($(wc -l < "$out"/spares.tsv) - 1))
+cells=$(grep -cv '^#' "$out"/spares.tsv); cells=$((cells - 1))
 
 read -r spare_area cell_area share area_ok distance_ok <<< "$(awk -v spare="$spare_area" -v cells="$cell_area" \
   -v area_max="$area_max" -v distance="$distance" -v distance_max="$distance_max" 'BEGIN {

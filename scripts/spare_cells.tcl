@@ -203,6 +203,8 @@ foreach cell $cells {
 # REPORT AND LIST
 set counts [dict create]
 set list [open $out/spares.tsv w]
+puts $list "# Spare cells of the layout, their kind, cell and centre (um); written by"
+puts $list "# scripts/spare_cells.sh (make check-spares)."
 puts $list "instance\tkind\tmaster\tx_um\ty_um\tgroup"
 foreach name [lsort -dictionary [dict keys $spares]] {
   lassign [dict get $spares $name] inst group kind
