@@ -1181,3 +1181,297 @@ the 2.5% that keeps 0.5% for local peaks. With release 1.0's cell figure
 (22.3 mW) scaled to 1.25 GHz it read 2.57%, but that figure predates the
 clock gating and is a third above what either release draws. Sign-off's
 analysis, with each placed cell's own power, read 2.20% in run r10.
+
+Release 1.4: power and area recovery
+====================================
+
+Release 1.4 lays out release 1.1's function again at 888.8 ps, from
+synthesis on, in release 1.0's outline, pins and abstract, with less hold
+padding, less power and area, and spare cells for fixes in metal alone. It
+is the configuration ``carmanah_mas_lp``, built in ``build/carmanah_mas_lp``
+from the patched copy that release 1.1 makes, with the settings of
+``flow/settings_lp.tcl`` read after the common ones. The cycle behaviour is
+release 1.1's, and the locked testbench of release 1.3 runs unchanged.
+Releases 1.0, 1.1 and 1.2 stay as they are, and ``make`` still rebuilds
+their three routed DEFs unchanged.
+
+Where the power and area go
+---------------------------
+
+Run r16 measured release 1.1's layout again with the locked testbench
+(``make recovery-report``), which sums each cell's power at the typical
+corner by unit and by group. Its totals equal the own check (1.474, 5.913
+and 15.304 mW) and the extracted report (1.708, 6.290 and 15.980 mW) within
+0.05%. Extracted figures, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Idle
+     - Quarter load
+     - Full load
+     - Quarter-load excess
+   * - clock network (tree buffers and clock gates)
+     - 1.209
+     - 1.949
+     - 3.442
+     - +0.182
+   * - registers
+     - 0.487
+     - 2.267
+     - 5.845
+     - +0.440
+   * - hold buffers
+     - 0.001
+     - 0.194
+     - 0.355
+     - +0.105
+   * - setup repair buffers
+     - 0.003
+     - 0.452
+     - 1.286
+     - +0.129
+   * - other logic
+     - 0.010
+     - 1.428
+     - 5.052
+     - +0.158
+
+The excess is the quarter-load power above the idle power plus a quarter of
+the dynamic part, 1.01 mW in all. By unit it lies in the tile directory and
+scheduler (+0.46 mW), the fill and credit FIFOs (+0.25 mW), the clock tree
+(+0.18 mW), motion and blend (+0.18 mW) and operand select (+0.15 mW),
+while the coefficients draw 0.23 mW less than a quarter. The cause is the
+fill traffic, not the gating. The quarter run renders an odd field at half
+scale, so each output word needs about four times the source pixels of the
+workload run, and its 3,528 fill beats in 16,099 cycles come at nearly the
+workload's rate (4,758 beats in 19,483 cycles). The pipeline's clock gates
+open exactly 4,096 times in the quarter run, once for each of its 16 by 256
+words. The fill path (the fill FIFO, the bank write bus and its buffers,
+the fabric clock's gates) therefore draws almost the same power in both
+runs, while the rest scales with the output.
+
+Of the 3,687 hold buffers, 1,762 were placed at the tree stage, 1,035 on
+global routes and 890 on the final layout. 2,561 sat on scan links between
+flops behind different clock gates, 22 on links behind one gate and 1,104
+on functional ends. By the estimate of the report (an end's worst slack less
+the delays of its hold buffers, with the wires as they are), 1,117 buffers
+serve ends that would fail at zero margin without them, 1,698 ends that
+would meet zero but not the flow's 10 ps, and 872 ends that would meet even
+10 ps, since the tree stage padded paths that routing lengthened later.
+Flops take 3,394 of the 6,777 um2 of cells, hold buffers 289 um2, clock
+buffers 159 um2 and setup repair buffers 166 um2.
+
+Targets
+-------
+
+The goals apply section 1's percentages to run r16, whose figures are those
+on record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 (r16)
+     - Goal
+     - Where it is judged
+   * - hold buffers
+     - 3,687
+     - at most 1,800, each on an end that fails hold at the 4 ps margin
+       without it
+     - own check ``hold_buffers``
+   * - full-load standard-cell power, own check and extracted report
+     - 15.304 and 15.980 mW
+     - at most 14.080 and 14.70 mW
+     - own check ``recovery_targets``
+   * - quarter-load share, both
+     - 38.6% and 39.4%
+     - at most 37.0%
+     - own check ``recovery_targets``
+   * - idle share
+     - 9.6% and 10.7%
+     - at most 15%
+     - own checks ``power_ratio`` and ``recovery_targets``
+   * - standard-cell area, spare cells left out
+     - 6,777 um2
+     - at most 6,574 um2
+     - own check ``recovery_targets``, and sign-off's ``cell_area_um2`` with
+       the spare cells' cap (at most 6,673 um2)
+   * - setup at the slow corner, hold at the fast corner
+     - +33.0 and +11.9 ps
+     - at least +26.7 ps, hold positive
+     - sign-off goals
+
+The quarter-load goal is the hard one. A saving that scales with the load
+falls four times as much at full load as at quarter load, so it raises the
+share. In the figures of the own check, with an idle floor C, a fill-driven
+part that is equal in both runs and a pixel-driven part P, reaching 37% at
+14.08 mW from the recovered layout's first figures needs about 0.4 mW less
+from C and the fill path together, and the rest from P.
+
+Hold margin
+-----------
+
+The flow repairs hold once, on the final layout's extracted wires, at the
+fast corner in both modes. The tree and global-route stages repair none,
+because their estimates change before the final layout, and their padding
+left release 1.1 with 872 buffers on ends that need none.
+
+The margin covers the flow's optimism against sign-off at the fast corner.
+``make hold-pairs`` times every end of a final layout as the final stage
+does (both corners in one session, the flow's extraction) and pairs its
+slack with sign-off's, end by end, for ``func`` and ``shift`` apart. On
+release 1.1 (19,312 ends in ``func``, 28,864 in ``shift``, where the fabric
+flops run on ``clk`` through the clock mux), the flow was at most 3.0 ps
+optimistic on the ends within 20 ps of the margin (``u_operand.os_py[3]``,
+a scan link), and 99% of all ends lay within 2 ps. Large differences (up to
+10 ps) occur only on ends with hundreds of picoseconds to spare. The margin
+is therefore 4 ps, and each recovered layout is paired again after its
+sign-off run (run r19).
+
+The repair may use the kit's delay cells ``HB1xp67`` to ``HB4xp67`` (RVT),
+which the placement bar ``*xp*_ASAP7*`` otherwise keeps out. A delay cell
+gives about twice the delay of a ``BUFx2`` in less area, and it switches
+less capacitance, so a scan link needs one cell where it took two or three
+buffers. The bar returns for the setup repair after each hold repair.
+
+Scan order
+----------
+
+The scan links between flops of different clock gates see the skew between
+gated branches (the tree is balanced within 40 ps), so they failed hold
+where a link between flops of one gate does not. The chains now keep the
+flops of each gate together: the chain regions are cut along the centres of
+the gates' groups, and within a chain's part the groups follow a serpentine
+of their centres, each group its own. A flop without a gate is a group of its
+own. The chains stay within 580 to 581 flops, and the synchronizer rule
+holds. In the trial runs this took the hold buffers from 1,489 to 603.
+
+Clock tree
+----------
+
+Idle power is the trunk of the tree up to the clock gates, the ungated
+flops and the gates themselves, and the trunk is most of it. Two changes
+cut it:
+
+- Up to 128 bits share one clock gate, against 64, so that wide stages that
+  share an enable (such as the blend's 320-bit operand stage) need half the
+  gates: 207 gates against 244, and fewer sinks on the trunk.
+- The leaves aim at a slew of 60 ps at the slow corner instead of the tree
+  builder's 37.5 ps, so each leaf buffer drives about twice as many flops:
+  about 920 clock buffers against 1,180. The largest slew at a register
+  stays under 45 ps at the typical corner, where sign-off's limit is 60 ps.
+
+Both lower the idle floor and the full load together, since a gated leaf
+switches only when its gate is open.
+
+Setup and area
+--------------
+
+The setup repair already sizes every cell for slack and area before detailed
+routing. A separate power recovery at the tree stage
+(``repair_timing -recover_power`` with a 40 or 70 ps setup margin) gained
+nothing and was taken back by the repair itself (runs r17b and r17c). The
+area comes instead from fewer hold and clock buffers. The final repair aims
+at 25 ps of setup on the flow's extraction, which sign-off read as 6.5 ps
+better on release 1.1, so that sizing down keeps the 26.7 ps goal.
+
+Spare cells
+-----------
+
+Groups of 14 spare cells stand on a 30 um grid over the rows of the L, and
+on a 15 um grid where the named cells nearest a point belong mostly to a
+control unit (command, address and coordinate, tile directory and scheduler,
+output queue). A point over a bank or its halo is skipped, and a group is
+added where a spot of the rows still lies more than 25 um from every group.
+Each group holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - inverter
+     - ``INVx2``
+     - 2
+   * - buffer
+     - ``BUFx2``
+     - 1
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+   * - AOI21, OAI21
+     - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+   * - multiplexer (with an inverter)
+     - ``AO22x1``
+     - 1
+   * - XOR2
+     - ``XOR2x2``
+     - 1
+   * - flop
+     - ``SDFHx1``
+     - 1
+   * - tie cells
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+
+All are RVT. Each input is tied to the state of least leakage in the kit's
+typical tables (a NOR2 leaks 31 pW with both inputs high and 107 pW with both
+low), the outputs stay open, and the flop has its clock and data high, its
+scan enable and scan input low, and sits in no chain. Every spare cell is
+``dont_touch``, so no repair uses or removes it. The spare cells are named
+``spare_*`` and the own checks count them apart (gated flops, SLVT share,
+scan chains, cell area). The hand-off lists each spare cell with its kind
+and place (``views/lp/carmanah_mas_spares.tsv``).
+
+Expected figures
+----------------
+
+Before the recovered layout's run, trial sl60 of run r17 (the same settings
+at four threads) gave these figures in the own check, against release
+1.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Expected
+     - Goal
+   * - hold buffers
+     - 3,687
+     - about 440
+     - at most 1,800
+   * - full-load standard-cell power
+     - 15.30 mW
+     - 14.6 mW
+     - at most 14.08 mW
+   * - quarter-load share
+     - 38.6%
+     - 38.5%
+     - at most 37.0%
+   * - idle share
+     - 9.6%
+     - 9.5%
+     - at most 15%
+   * - standard-cell area without spare cells
+     - 6,777 um2
+     - about 6,450 um2
+     - at most 6,574 um2
+   * - setup in the flow, slow corner
+     - +26.5 ps
+     - +26.6 ps (aim 25 ps)
+     - sign-off at least +26.7 ps
+
+The plan therefore expects to miss the two power goals. Three attempts of
+different kinds were made (hold padding, clock power, gating of the
+ungated registers), and none brought the full load within 0.5 mW of its
+goal or the quarter share under 38%. What limits both is the fill path,
+which the quarter run drives at nearly the workload's rate, and the idle
+floor, whose ungated registers synthesis keeps ungated. A further cut of
+the fill path's power needs a change of the fill data path itself (a bank
+write bus that does not reach all eight banks for every word), which adds
+registers and lies outside this job.
