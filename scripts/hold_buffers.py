@@ -6,6 +6,7 @@ import sys
 
 MODES = ("func", "shift")
 HEADER = ["buffer", "master", "end", "slack_ps", "delay_ps"]
+END_HEADER = ["end", "slack_ps", "buffer", "delay_ps"]
 FLAVOUR_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 SHOWN = 5
 
@@ -40,6 +41,36 @@ def read_mode(path):
     return rows
 
 
+def read_end_cells(path):
+    if not os.path.isfile(path):
+        cannot_run(f"no table {path}")
+    with open(path) as file:
+        reader = csv.DictReader(file, delimiter="\t")
+        if reader.fieldnames != END_HEADER:
+            cannot_run(f"{path} has not the header {' '.join(END_HEADER)}")
+        ends = {}
+        for row in reader:
+            try:
+                slack, delay = float(row["slack_ps"]), float(row["delay_ps"])
+            except ValueError:
+                cannot_run(f"{path}: figure not understood for {row['end']}")
+            ends.setdefault(row["end"], (slack, []))[1].append((row["buffer"], delay))
+    return ends
+
+
+def judge_ends(ends, margin):
+    worst = {}
+    for end, (slack, cells) in ends.items():
+        removed = 0.0
+        for buffer, delay in sorted(cells, key=lambda cell: (-cell[1], int(cell[0][4:]))):
+            without = slack - removed - delay
+            if without >= margin:
+                removed += delay
+            if buffer not in worst or without < worst[buffer][1]:
+                worst[buffer] = (end, without)
+    return worst
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True)
@@ -56,6 +87,13 @@ def main():
     if args.layout_count is not None and len(names) != args.layout_count:
         cannot_run(f"the timer found {len(names)} hold buffers, the layout holds {args.layout_count}")
 
+    # CELLS OF EACH END TOGETHER
+    # An end whose worst path carries several hold cells can lose each one alone but not all of them. Its cells are
+    # dropped largest delay first, each only where the end keeps the margin without it and the cells dropped
+    # before it. A cell is needed if any end needs it.
+    grouped = {mode: judge_ends(read_end_cells(os.path.join(args.run, f"end_cells_{mode}.tsv")), args.margin)
+             for mode in MODES}
+
     # NEED IN EITHER MODE
     needed = set()
     slack_without = {}
@@ -63,20 +101,29 @@ def main():
     for name in names:
         for mode in MODES:
             row = modes[mode][name]
-            without = None if row["slack"] is None else row["slack"] - row["delay"]
+            figures = []
+            if row["slack"] is not None:
+                figures.append(row["slack"] - row["delay"])
+            grouped_end, grouped_slack = grouped[mode].get(name, ("-", None))
+            if grouped_slack is not None:
+                figures.append(grouped_slack)
+            without = min(figures) if figures else None
             need = without is not None and without < args.margin
             if need:
                 needed.add(name)
             if without is not None:
                 slack_without[name] = min(without, slack_without.get(name, without))
-            lines.append([name, row["master"], mode, row["end"] or "-", row["slack_ps"] or "-",
-                          row["delay_ps"] or "-", "yes" if need else "no" if without is not None else "no path"])
+            lines.append([name, row["master"], mode, row["end"] or "-", row["slack_ps"] or "-", row["delay_ps"] or "-",
+                          grouped_end, "-" if grouped_slack is None else f"{grouped_slack:.2f}",
+                          "yes" if need else "no" if without is not None else "no path"])
 
     with open(args.table + ".new", "w") as file:
         file.write(f"# Hold buffers of the layout at the fast corner. Estimate with the wires as they are: a buffer is "
-                   f"needed when the slack of its worst hold path less its own delay there is under "
-                   f"{args.margin:g} ps in either mode.\n")
-        file.write("buffer\tmaster\tmode\tend\tslack_ps\town_delay_ps\tneeded\n")
+                   f"needed in either mode when the slack of its worst hold path less its own delay there is under "
+                   f"{args.margin:g} ps, or when an end whose worst path carries it (grouped_end) falls under the "
+                   f"margin without it and the cells of that end dropped before it, largest delay first "
+                   f"(grouped_slack_ps).\n")
+        file.write("buffer\tmaster\tmode\tend\tslack_ps\town_delay_ps\tgrouped_end\tgrouped_slack_ps\tneeded\n")
         for line in lines:
             file.write("\t".join(line) + "\n")
     os.replace(args.table + ".new", args.table)

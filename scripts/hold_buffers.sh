@@ -36,7 +36,7 @@ rm -f "$table" "$out"/*_func.tsv "$out"/*_shift.tsv
 count=$(awk '/^COMPONENTS /{ on = 1; next } /^END COMPONENTS/{ exit } on && $1 == "-" && $2 ~ /^hold[0-9]+$/ { n++ }
   END { print n + 0 }' "$layout")
 if [ "$count" -eq 0 ] && [ -z "$edits" ]; then
-  printf 'buffer\tmaster\tmode\tend\tslack_ps\town_delay_ps\tneeded\n' > "$table"
+  printf 'buffer\tmaster\tmode\tend\tslack_ps\town_delay_ps\tgrouped_end\tgrouped_slack_ps\tneeded\n' > "$table"
   echo "hold_buffers: PASS 0 hold buffers (at most $cap), 0 of them needed at the $margin ps margin;" \
     "an estimate with the wires as they are"
   exit 0

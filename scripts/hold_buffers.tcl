@@ -46,14 +46,19 @@ proc keep_worse {buffer path} {
 # WORST PATHS OF THE ENDS
 set end_paths [dict create]
 set found [dict create]
+set table [open $out/end_cells_$mode.tsv w]
+puts $table "end\tslack_ps\tbuffer\tdelay_ps"
 foreach path $paths {
   set steps [hold_steps $path]
   set end [get_full_name [get_property $path endpoint]]
-  dict set end_paths $end [list [get_property $path slack] [dict keys $steps]]
-  foreach buffer [dict keys $steps] {
+  set slack [get_property $path slack]
+  dict set end_paths $end [list $slack [dict keys $steps]]
+  dict for {buffer delay} $steps {
     keep_worse $buffer $path
+    puts $table [format "%s\t%.2f\t%s\t%.2f" [string map {\\ {}} $end] $slack $buffer $delay]
   }
 }
+close $table
 
 # WORST PATH THROUGH EACH BUFFER
 # An end whose worst path avoids the buffer can still hide a worse path through it. Such ends are searched

@@ -4,9 +4,10 @@
 # power report, and the power check's figures, so the power check must run on the final layout
 # (CHECK_LAYOUT=$(call stage_odb,final)). A check that passed keeps its result until its inputs change.
 
-# The margin is hold_margin of flow/settings_lp.tcl, in ps. Each mode's session takes HOLD_THREADS, and the two
+# The margin is hold_margin of the recovery's settings, in ps. Each mode's session takes HOLD_THREADS, and the two
 # run side by side.
-HOLD_MARGIN_PS ?= 4
+HOLD_MARGIN_PS := $(shell sed -n 's/^set hold_margin \([0-9.]*\).*/\1/p' $(LP_SETTINGS))
+$(if $(HOLD_MARGIN_PS),,$(error no hold_margin in $(LP_SETTINGS)))
 HOLD_BUFFERS_MAX := 1800
 HOLD_THREADS ?= 2
 
