@@ -143,6 +143,9 @@ set hold_cells {}
 # that the final repair aims for
 set recover_setup_margin {}
 set final_setup_margin 0
+# Hold buffers that keep their end this far beyond the hold margin without them are taken out after the final
+# repair (empty: none are)
+set hold_trim_guard {}
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 
 # ROUTING
