@@ -49,6 +49,7 @@ lp: lp-final
 lp-outputs: $(LP_DESIGN)
 	$(LP_MAKE) gds routed-picture unit-picture vt-picture views views-cases
 	$(LP_MAKE) spares-view CHECK_LAYOUT=$(LP_FINAL)
+	$(MAKE) --no-print-directory lp-picture
 
 # Release 1.0's own checks, and those of the spare cells.
 LP_CHECKS := checks check-spares check-hold-buffers check-targets
@@ -57,6 +58,18 @@ lp-checks: $(LP_DESIGN)
 
 lp-checks-cases: $(LP_DESIGN)
 	$(LP_MAKE) checks-cases check-spares-cases check-recovery-cases CHECK_LAYOUT=$(LP_FINAL)
+
+# PICTURE
+# The placement with the spare cells green and the remaining hold buffers red.
+LP_PICTURE := $(LP_BUILD)/final/$(TOP)_recovery.png
+$(LP_PICTURE): $(LP_FINAL) flow/scripts/recovery_picture.py flow/scripts/unit_picture.py
+	python3 flow/scripts/recovery_picture.py $(LP_BUILD)/final/$(TOP).def 800 $@ \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	  > $(@:.png=.txt)
+	@cat $(@:.png=.txt)
+
+.PHONY: lp-picture
+lp-picture: $(LP_PICTURE)
 
 # The recovered layout's timing models and spare-cell list are kept in views/lp/; its abstract and outline are
 # release 1.0's.

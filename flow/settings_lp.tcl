@@ -9,6 +9,10 @@ set hold_margin 4
 set hold_repair_stages {final}
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# IR DROP
+# The cells' power at the workload from the recovered layout's sign-off of run r18.
+set cell_workload_mw 15.2
+
 # SCAN
 # Each clock gate's flops stay together in a chain, so that few links cross gated branches of the tree.
 set scan_order_by_gate 1
@@ -20,7 +24,9 @@ set clock_max_slew 60
 
 # FINAL REPAIR
 # Sign-off read setup 6.5 ps better than the flow's extraction on release 1.1; 25 ps keeps the goal of 26.7 ps.
+# Hold buffers whose end keeps 2 ps beyond the margin without them are taken out after the repair.
 set final_setup_margin 25
+set hold_trim_guard 2
 
 # SPARE CELLS
 # Groups stand on a grid over the rows, at the finer pitch where the named cells nearest a point belong mostly
