@@ -8,8 +8,11 @@ records, R23 to R30 from a reading of the output range of release 1.1 and
 its ECO, R31 to R34 from a reading of the 1.25 GHz grade's job, and R35 to
 R38 from a review of the grade's timing plan, which worked its cases on
 the layout of run r10, and R39 to R44 from the testbench's seed regression
-and a reading of its allowances against the RTL (run r13). Bench runs are
-those of the specification's verification plan.
+and a reading of its allowances against the RTL (run r13). P1 to P5 come
+from a reading of the power and area recovery's job, and R45 to R54 from a
+review of its plan that worked its cases on the recovered layout of run r18
+and the trials of run r17. Bench runs are those of the specification's
+verification plan.
 
 .. list-table::
    :header-rows: 1
@@ -496,6 +499,234 @@ run.
      - The range is 400 to 600, which cut words on every seed drawn.
      - ``make regress`` (run r13)
 
+   * - P1
+     - The quarter-load share under savings that scale with the load. An
+       8% cut of full load taken from load-scaled power alone leaves the
+       extracted quarter load at about 5.98 mW against 14.70 mW, 40.7%,
+       over the specification's 40%.
+     - high
+     - The plan shows each idea's effect on the idle floor and on the
+       load-scaled part apart, finds the cause of the quarter-load excess
+       first (the fill path and the quarter run's word rate, R45), and no
+       run crossed 40% (the trials of run r17 read 38.1% to 39.1%).
+     - runs r16 and r17, own checks ``power_ratio`` and
+       ``recovery_targets``
+   * - P2
+     - The hold margin cannot be derived from the worst slacks alone: the
+       flow's worst is its margin and sign-off's +11.9 ps, which says
+       nothing of how far the two differ on one end.
+     - high
+     - ``make hold-pairs`` pairs the flow's final hold slack with sign-off's
+       end by end, for ``func`` and ``shift`` apart; the flow is at most
+       3.0 ps optimistic near the margin on release 1.1 and on the
+       recovered layout, so the margin is 4 ps. A final repair on the final
+       parasitics stays.
+     - runs r16 and r18 (``make hold-pairs``)
+   * - P3
+     - A change that only narrows a clock-gate enable leaves the outputs as
+       they were, so the mutant that widens it again is release 1.1's RTL
+       and passes the locked testbench.
+     - high
+     - The gating patch came with a bound check of each new enable against
+       its condition, which failed on the widened enables
+       (``vert_written_load`` and ``occ_load`` held at 1). The patch gained
+       nothing and was withdrawn (R46), so the recovered layout's RTL is
+       release 1.1's and the mutant and coverage checks run on it as on
+       release 1.1.
+     - commits 7fe934f and 776b9e5, run r17 (trial ``gp``)
+   * - P4
+     - The kit has no multiplexer cell, so a spare group without one cannot
+       mend a select in metal.
+     - medium
+     - An ``AO22x1`` with one of the group's inverters stands in for the
+       multiplexer.
+     - own check ``spare_cells`` (every group holds every kind)
+   * - P5
+     - A baseline measured with release 1.1's own bench would set the goals
+       against another stimulus than the recovered layout's.
+     - medium
+     - Run r16 measured release 1.1's layout with the locked testbench of
+       release 1.3, and the goals apply the percentages to its figures.
+     - run r16
+   * - R45
+     - The plan splits quarter-load power into the idle floor, a fill part
+       equal in both runs and a pixel part at a quarter of full load. The
+       quarter run delivers 4,096 words in 16,113 cycles and the workload
+       run 16,384 words in 19,500 cycles, so the quarter run's word rate is
+       30.3% of the workload's, not 25%. Its fills come at 89.8% of the
+       workload's rate (72 fills against 97). Over the trial layouts the
+       quarter run's dynamic power rises by 0.289 mW per mW of full-load
+       dynamic power, which fits 30.3% and not 25%. With the measured rates
+       the fill part is 0.39 mW on the recovered layout and 0.43 mW on
+       release 1.1, where the plan's split gives 1.24 and 1.31 mW. Most of
+       release 1.1's 1.01 mW excess is the higher word rate, and the fill
+       path cannot give much of the 0.4 mW that the plan asks of the idle
+       floor and the fill path together. The plan's expected figures name
+       the fill path as what limits both power goals and point to a new
+       bank write bus, which could save part of 0.39 mW at most.
+     - medium
+     - The specification now derives the excess from the measured rates:
+       the quarter run's words come at 30.3% of the workload's rate and its
+       fills at 89.8%, so the pixel-driven part alone sets a floor above
+       25%, and the fill part is about 0.4 mW, not 1.2 mW.
+     - own check ``power_ratio`` (the runs' word, cycle and fill counts in
+       its bench logs), ``make recovery-report``
+   * - R46
+     - The quarter-load goal of 37% cannot be reached with the measures
+       that the plan lists. The recovered layout reads 1.408, 5.656 and
+       14.675 mW (own check), so 38.5% (39.2% extracted). With the rates
+       of R45, 37% at the goal of 14.08 mW needs an idle floor of about
+       1.03 mW, 0.38 mW below the layout's, and more if the pixel part
+       falls further. The plan's clock changes took the idle floor from
+       1.573 mW (trial ``ctl``) to 1.408 mW, and no trial reached 37%.
+       The best was 38.15% (``s70b``, 70 ps leaves and 256-bit gates,
+       both outside the plan). The only pool of that size in the idle
+       floor is the 351 ungated flops. The registers draw 0.490 mW in the
+       extracted idle run, nearly all of it in these flops. The withdrawn
+       patch (7fe934f) gated only 28 of them, because synthesis keeps the
+       multiplexer when the reset is folded into the load enable. Its
+       withdrawal (776b9e5) weighs full-load power (14.665 against
+       14.604 mW), but the patch was meant for the idle floor, which it
+       moved by 0.005 mW (``gp`` against ``sl60``).
+     - high
+     - Not done in this job: gating these registers needs their reset
+       written outside the load enable so that synthesis keeps a gate, a
+       change of the RTL's reset style that the locked testbench and a new
+       bound check must cover. The quarter-load goal stays a listed miss
+       with the recovered layout's figure and this derivation as its
+       reason.
+     - own checks ``power_ratio`` and ``recovery_targets``, and for a new
+       patch the locked testbench (bit-exact), the patch's bound checker
+       and sign-off's ``rtl`` and ``equiv`` checks
+   * - R47
+     - The full-load goal is missed. ``recovery_targets`` fails with
+       14.675 mW own (goal 14.080) and 15.313 mW extracted (goal 14.70),
+       a saving of 4.1% where 8% was planned. The extracted saving is
+       almost all in the clock network (3.442 to 2.850 mW at full load),
+       while combinational power fell by only 0.10 mW although the hold
+       cells fell from 3,687 to 394. In the trials the savings moved the
+       quarter share both ways. The hold repair at the final stage alone
+       lowered it (39.07% to 38.95%, ``ctl`` to ``lp1``), and so did the
+       chains ordered by clock gate (38.66%, ``g1``), gates of 128 bits
+       (38.62%, ``m128``) and the 60 ps leaves (38.49%, ``sl60``). The step
+       from ``g1`` to ``c9m`` (128-bit gates, leaves at 90% of their
+       capacitance limit, the 25 ps final aim) raised it to 38.84%, with
+       full load down 0.177 mW and quarter load only 0.041 mW, and gates of
+       256 bits raised it with more power (38.71%, ``b256``). The power
+       recovery at the tree stage changed nothing (``r40`` and ``r70``
+       equal ``lp1`` within 0.001 mW).
+     - high
+     - Both power goals stay in the own check and fail there; the miss is
+       listed in ``signoff/pending`` and the README with the recovered
+       layout's figures, the trials of run r17 and findings R45 and R46 as
+       the reason.
+     - own check ``recovery_targets``
+   * - R48
+     - ``check-hold-buffers`` fails on the recovered layout: 394 hold cells
+       (at most 1,800), 181 needed and 213 not needed at 4 ps. 122 of the
+       213 sit on 79 ends that carry several cells, where each cell alone
+       could go but the end falls under 4 ps without all of them. At
+       ``u_fab_rst_c.stage1_q`` RESETN, for example, an HB4xp67 of 36.5 ps
+       is judged needed and three HB1xp67 of 16.3, 13.1 and 11.3 ps are
+       not, at 38.5 ps of slack. The other 91 are single cells on ends
+       that keep 4.4 to 31.8 ps without them, such as ``hold4244`` (an
+       HB1xp67 of 37.4 ps) on ``wd_in[28]`` of ``g_small_bank[3]``, which
+       has 59.9 ps with it. The recovery report, whose release 1.1 counts
+       the specification quotes, takes an end's cells together, so the check
+       and the report do not count alike.
+     - medium
+     - The check takes the cells of one end together, largest delay
+       first, and the final stage takes out, after its repair, each hold
+       buffer whose worst path keeps the margin and 2 ps without it (at most
+       one for each end), routes again and repairs what then misses
+       (``hold_trim_guard``).
+     - ``check-hold-buffers``, and a case in ``check-recovery-cases`` with
+       a two-cell chain on an end that needs one of the cells, which must
+       pass
+   * - R49
+     - The worst hold end in sign-off is a bank pin, not a scan link:
+       ``we_in`` of ``g_large_bank[3]`` keeps 5.8 ps at the fast corner
+       (8.4 ps in the flow). On release 1.1 the worst bank pin kept 19.1 ps
+       and on the grade 21.8 ps. The banks have a typical view alone,
+       derated by 10%, and their own hold time is a fixed 50 ps, so the
+       4 ps margin, derived from flop-to-flop pairs, rests on an estimate
+       at these pins. The path runs from ``ba_write_q[7]`` through one
+       inverter, and the bank's own clock buffer puts its clock 33 ps
+       after the launching flop's.
+     - medium
+     - Kept: the bank pins hold 5.8 ps in sign-off, which models the
+       banks' typical view with twice the cells' derate, as the releases
+       did. The margin is not raised for them; the hand-off notes name the
+       bank pins as the block's smallest hold.
+     - sign-off's fast-corner hold on the macro pins, ``make hold-pairs``
+   * - R50
+     - The hold margin's derivation says that 99% of all ends lie within
+       2 ps of sign-off. Run r16's own table shows a 99th percentile of
+       3.68 ps (``func``) and 6.98 ps (``shift``) on release 1.1, and the
+       recovered layout reads 4.30 and 6.35 ps. The statement that carries
+       the margin, at most 3.0 ps on the ends near the margin, holds (see
+       the cases that held, below).
+     - low
+     - The specification gives the 99th percentiles as measured and keeps
+       the 3.0 ps figure on the ends near the margin as the reason for
+       4 ps.
+     - ``make hold-pairs`` (run r16 and the recovered layout)
+   * - R51
+     - The floorplan's drop run loads the cells at ``cell_workload_mw`` of
+       22.3 mW, release 1.0's figure from before the clock gating, because
+       ``flow/settings_lp.tcl`` does not set it. Sign-off measured
+       15.23 mW of cells on the recovered layout (64.82 mW in all, 49.60 mW
+       of banks). The floorplan run reads 2.31% on VDD and 1.91% on VSS,
+       and sign-off's ``ir`` check 1.28% and 1.89% (``ir_drop_pct`` 1.886,
+       release 1.1 1.940). The run passes and errs on the safe side, but it
+       describes no layout of this release, against the specification's
+       rule that the floorplan run uses the cells' last measured power (the
+       1.25 GHz grade sets its own 17.9 mW).
+     - low
+     - ``flow/settings_lp.tcl`` sets ``cell_workload_mw`` to the recovered
+       layout's 15.2 mW, and the floorplan's drop run is made again.
+     - the floorplan's drop run (``ir/ir.txt``), sign-off's ``ir`` check
+   * - R52
+     - The chains ordered by clock gate lengthen the scan links. Their
+       half-perimeter wire grew from 44,335 um (``s60``, laid out as
+       ``lp1``) to 64,627 um (``g1``), and the routed wire from 267,014 um
+       to 292,528 um (9.6%). The links hang on the flops' QN outputs,
+       which switch in function, and full-load power stayed at 15.13 mW
+       although 886 hold cells went. On the recovered layout the five
+       worst scan links lie between flops of one gate. Only 291 of 9,294
+       links join flops of different gates (239 more join two ungated
+       flops), the worst with 10.9 ps, and 48 hold cells sit on them in
+       all.
+     - low
+     - Kept: the longer links cost no power that the own check could
+       measure (g1 equals lp1 at full load), and they removed 886 hold
+       buffers.
+     - ``check-hold-buffers``, the own power check, the scan links' wire
+       from the final DEF
+   * - R53
+     - The spare cells follow the majority unit of each 15 um tile, so
+       the output queue (695 cells) holds 7 of the 35 groups, while motion
+       and blend (5,432 cells, where the worst setup paths lie) holds one
+       and no group is marked for ``u_agen`` or ``u_motion``. Each group
+       has one flop, 35 in all. Coverage holds (every cell within 22.4 um
+       of a group, at most 25 um).
+     - low
+     - Kept: every cell lies within 22.4 um of a group, which is what a fix
+       in metal needs. More flops near the datapath's worst paths are a
+       choice for a later layout.
+     - own check ``spare_cells``
+   * - R54
+     - Sign-off's verdict on the recovered layout is FAIL, although every
+       goal passes. Its ``rebuilt`` check found no ``views/lp/*.lib``,
+       because the views were copied there (02:59) after the run had read
+       them (02:45), and its ``record`` check found no row for
+       ``carmanah_mas_lp`` in ``runs/signoff.csv``.
+     - low
+     - The views are committed before sign-off (``make
+       lp-views-commit``), and the recorded run writes the recovered
+       layout's row (run r19).
+     - sign-off's ``rebuilt`` and ``record`` checks (run r19)
+
 The review of the grade's timing plan also worked these cases on the layout
 of run r10, and they held:
 
@@ -515,3 +746,45 @@ of run r10, and they held:
   wire, and wires are 0.6% to 3.4% of those paths.
 - The crossing bound: the worst fill-word crossing arrives at 530.7 ps
   against 766 ps.
+
+The review of the recovery plan also worked these cases on the recovered
+layout of run r18, and they held:
+
+- Hold on scan links at the fast corner. The five worst scan-link ends are
+  the same in ``func`` and ``shift``: ``u_banksched.br_q[65]`` (7.31 ps in
+  sign-off, 7.46 ps in the flow), ``u_coeff.mb_vert_digits[26]`` (9.25 and
+  9.35 ps), ``u_operand.os_mline[1]`` (9.40 and 9.48 ps),
+  ``u_coeff.mb_vert_digits[43]`` (9.41 and 9.95 ps) and ``u_agen.x_q[20]``
+  (9.51 and 9.85 ps). In each, launch and capture flop hang on the same
+  clock gate, and no hold cell lies on them. The flow's final hold is
+  7.5 ps in both modes, and sign-off's worst is 5.8 ps at a bank pin
+  (R49). Fabric flops in ``shift`` keep 11.7 ps and more.
+- The 4 ps margin. On the ends within 20 ps of it the flow is at most
+  2.96 ps optimistic (``func``, ``u_cmd.q_entry1_q[19]``) and 2.84 ps
+  (``shift``), within release 1.1's 3.0 ps. Sign-off's worst hold is
+  5.8 ps (R49).
+- Function. The recovered layout's RTL equals release 1.1's (19 files,
+  and the testbench too). Gates of up to 128 bits change only which flops
+  share a gate (207 gates, 8,952 of 9,303 flops gated, as with 64 bits).
+  Function is covered by sign-off's ``rtl`` check (synthesized netlist
+  against the RTL), its ``equiv`` check (final netlist against the
+  synthesized one, with ``scan_en`` at 0) and gate-level bench runs, by the
+  own power check's three bench runs on the final netlist (bench pass,
+  stimulus digests equal to release 1.1's), and for the gates' test enable
+  by the scan shift check (9,295 flops, 0 bits wrong). As on release 1.1,
+  62 of 28,455 compare points of the ``rtl`` check rest on 20,000 random
+  cycles instead of a proof.
+- Setup at the slow corner: 39.3 ps in sign-off against the 26.7 ps goal,
+  the flow's 31.5 ps, and release 1.1's 33.0 ps. Sign-off reads 7.8 ps
+  better than the flow (6.5 ps on release 1.1). Worst by unit: ``u_motion``
+  39.3 ps (``md1_partial`` from the operand stage), ``u_vtblend`` 40.8 ps,
+  ``u_agen`` 42.6 ps, ``u_vfilter`` 45.7 ps, ``u_coord`` 48.2 ps,
+  ``u_hfilter`` 48.3 ps. The final repair's 25 ps aim sized no cell down.
+  It raised two ends (21.8 to 27.2 ps on the routed layout).
+- Clock slew at the registers: at most 40.9 ps at the typical corner
+  (sign-off's ``clock_slew_ps``, limit 60 ps, the plan's 45 ps) and
+  58.3 ps at the slow corner against the leaves' aim of 60 ps. Clock power
+  in sign-off fell from 3.35 to 2.78 mW.
+- Area: 6,446.7 um2 without the 490 spare cells (goal 6,574 um2) and
+  6,499.7 um2 with them in sign-off (at most 6,673 um2). The spare cells
+  take 53.1 um2 (0.82%).

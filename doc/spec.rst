@@ -1242,15 +1242,18 @@ The excess is the quarter-load power above the idle power plus a quarter of
 the dynamic part, 1.01 mW in all. By unit it lies in the tile directory and
 scheduler (+0.46 mW), the fill and credit FIFOs (+0.25 mW), the clock tree
 (+0.18 mW), motion and blend (+0.18 mW) and operand select (+0.15 mW),
-while the coefficients draw 0.23 mW less than a quarter. The cause is the
-fill traffic, not the gating. The quarter run renders an odd field at half
-scale, so each output word needs about four times the source pixels of the
-workload run, and its 3,528 fill beats in 16,099 cycles come at nearly the
-workload's rate (4,758 beats in 19,483 cycles). The pipeline's clock gates
-open exactly 4,096 times in the quarter run, once for each of its 16 by 256
-words. The fill path (the fill FIFO, the bank write bus and its buffers,
-the fabric clock's gates) therefore draws almost the same power in both
-runs, while the rest scales with the output.
+while the coefficients draw 0.23 mW less than a quarter. The cause lies in
+the rates of the two runs, not in the gating. The quarter run delivers its
+4,096 words in 16,113 cycles, and the workload run 16,384 words in 19,500
+cycles, since its pipeline runs at 84%, so the quarter run's word rate is
+30.3% of the workload's and not 25%. The quarter run renders an odd field
+at half scale, so each of its words needs about four times the source
+pixels, and its fills come at 89.8% of the workload's rate (3,528 fill
+beats against 4,758). The pipeline's clock gates open exactly 4,096 times
+in the quarter run, once for each word. Fitted to these rates, the
+recovered layout's own-check figures split into an idle floor of 1.41 mW,
+a fill-driven part of about 0.38 mW and a pixel-driven part of about
+12.9 mW at full load.
 
 Of the 3,687 hold buffers, 1,762 were placed at the tree stage, 1,035 on
 global routes and 890 on the final layout. 2,561 sat on scan links between
@@ -1303,12 +1306,12 @@ on record.
      - at least +26.7 ps, hold positive
      - sign-off goals
 
-The quarter-load goal is the hard one. A saving that scales with the load
-falls four times as much at full load as at quarter load, so it raises the
-share. In the figures of the own check, with an idle floor C, a fill-driven
-part that is equal in both runs and a pixel-driven part P, reaching 37% at
-14.08 mW from the recovered layout's first figures needs about 0.4 mW less
-from C and the fill path together, and the rest from P.
+The quarter-load goal is the hard one. The pixel-driven part alone gives a
+share of 30.3%, and a saving in it falls more at full load than at quarter
+load, so it raises the share. With the split above, reaching 37% at
+14.08 mW from the recovered layout's figures needs the idle floor about
+0.38 mW lower (1.03 mW against 1.41 mW) and the rest of the 0.6 mW from the
+pixel-driven part; the fill part is too small to carry it.
 
 Hold margin
 -----------
@@ -1325,10 +1328,17 @@ slack with sign-off's, end by end, for ``func`` and ``shift`` apart. On
 release 1.1 (19,312 ends in ``func``, 28,864 in ``shift``, where the fabric
 flops run on ``clk`` through the clock mux), the flow was at most 3.0 ps
 optimistic on the ends within 20 ps of the margin (``u_operand.os_py[3]``,
-a scan link), and 99% of all ends lay within 2 ps. Large differences (up to
-10 ps) occur only on ends with hundreds of picoseconds to spare. The margin
-is therefore 4 ps, and each recovered layout is paired again after its
-sign-off run (run r19).
+a scan link). Over all ends the 99th percentile of the flow's optimism was
+3.7 ps in ``func`` and 7.0 ps in ``shift``, and the differences up to 10 ps
+lie on ends with over 80 ps to spare. The margin is therefore 4 ps, and each
+recovered layout is paired again after its sign-off run (run r18).
+
+The repair pads an end on the wires of its first round, and later rounds and
+the exact extraction leave some ends with more slack than their buffers
+gave. After the repair, the final stage therefore takes out each hold
+buffer whose worst hold path keeps the margin and 2 ps more without its own
+delay, at most one for each end, routes the changed nets again and repairs
+what then misses.
 
 The repair may use the kit's delay cells ``HB1xp67`` to ``HB4xp67`` (RVT),
 which the placement bar ``*xp*_ASAP7*`` otherwise keeps out. A delay cell
@@ -1469,9 +1479,11 @@ at four threads) gave these figures in the own check, against release
 The plan therefore expects to miss the two power goals. Three attempts of
 different kinds were made (hold padding, clock power, gating of the
 ungated registers), and none brought the full load within 0.5 mW of its
-goal or the quarter share under 38%. What limits both is the fill path,
-which the quarter run drives at nearly the workload's rate, and the idle
-floor, whose ungated registers synthesis keeps ungated. A further cut of
-the fill path's power needs a change of the fill data path itself (a bank
-write bus that does not reach all eight banks for every word), which adds
-registers and lies outside this job.
+goal or the quarter share under 38%. What limits the quarter share is the
+idle floor: its 351 ungated registers draw about 0.49 mW, and synthesis
+keeps a register ungated where its load enable is folded with the
+synchronous reset, so the gating patch of run r17 gated only 28 of them.
+Gating them needs the reset written outside the enable, a change of the
+RTL's reset style that lies outside this job. What limits the full load is
+the pixel-driven part, which no measure of the plan reduces beyond its
+clock and hold buffers.
