@@ -24,9 +24,9 @@ set clock_max_slew 60
 
 # FINAL REPAIR
 # Sign-off read setup 6.5 ps better than the flow's extraction on release 1.1; 25 ps keeps the goal of 26.7 ps.
-# Hold buffers whose end keeps 2 ps beyond the margin without them are taken out after the repair.
+# Hold buffers whose end keeps 1 ps beyond the margin without them are taken out after the repair.
 set final_setup_margin 25
-set hold_trim_guard 2
+set hold_trim_guard 1
 
 # SPARE CELLS
 # Groups stand on a grid over the rows, at the finer pitch where the named cells nearest a point belong mostly

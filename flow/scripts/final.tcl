@@ -31,65 +31,59 @@ repair_routed_timing {*}$routed_args
 # leave some ends with more slack than their hold buffers gave, so a buffer goes where the worst hold path
 # through it keeps the margin and the guard without its own delay, at most one for each end.
 if {$hold_trim_guard ne {}} {
-  extract_parasitics -for_timing -ext_model_file $rc_rules
-  set candidates {}
-  foreach buffer [get_cells hold*] {
-    if {![regexp {^hold[0-9]+$} [get_full_name $buffer]]} continue
-    set input [get_pins -of_objects $buffer -filter "direction == input"]
-    set output [get_pins -of_objects $buffer -filter "direction == output"]
-    set worst {}
-    foreach scene {fast shift_fast} {
-      set path [lindex [find_timing_paths -through $output -path_delay min -scenes $scene] 0]
-      if {$path eq ""} continue
-      set arrivals [dict create]
-      foreach point [get_property $path points] {
-        dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
-      }
-      set delay [expr {[dict get $arrivals [get_full_name $output]] - [dict get $arrivals [get_full_name $input]]}]
-      set spare [expr {[get_property $path slack] - $delay}]
-      if {$worst eq {} || $spare < $worst} {
-        set worst $spare
-      }
-    }
-    if {$worst ne {} && $worst >= $hold_margin + $hold_trim_guard} {
-      lappend candidates [list $buffer $worst]
-    }
-  }
-  set taken_ends [dict create]
-  set trimmed {}
-  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
-    set buffer [lindex $candidate 0]
-    set output [get_pins -of_objects $buffer -filter "direction == output"]
-    set ends [lmap pin [get_fanout -from $output -endpoints_only -flat] { get_full_name $pin }]
-    if {[llength [lmap end $ends { expr {[dict exists $taken_ends $end] ? $end : [continue]} }]]} continue
-    foreach end $ends {
-      dict set taken_ends $end 1
-    }
-    lappend trimmed $buffer
-  }
   file mkdir $build/final
   set report [open $build/final/hold_trim.txt w]
-  puts $report "hold buffers [llength [get_cells hold*]], taken out [llength $trimmed]"
-  if {[llength $trimmed]} {
+  # Each pass takes out at most one buffer of an end, so a chain that is padded twice over needs a second.
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    extract_parasitics -for_timing -ext_model_file $rc_rules
+    set candidates {}
+    foreach buffer [get_cells hold*] {
+      if {![regexp {^hold[0-9]+$} [get_full_name $buffer]]} continue
+      set input [get_pins -of_objects $buffer -filter "direction == input"]
+      set output [get_pins -of_objects $buffer -filter "direction == output"]
+      set worst {}
+      foreach scene {fast shift_fast} {
+        set path [lindex [find_timing_paths -through $output -path_delay min -scenes $scene] 0]
+        if {$path eq ""} continue
+        set arrivals [dict create]
+        foreach point [get_property $path points] {
+          dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+        }
+        set delay [expr {[dict get $arrivals [get_full_name $output]] - [dict get $arrivals [get_full_name $input]]}]
+        set spare [expr {[get_property $path slack] - $delay}]
+        if {$worst eq {} || $spare < $worst} {
+          set worst $spare
+        }
+      }
+      if {$worst ne {} && $worst >= $hold_margin + $hold_trim_guard} {
+        lappend candidates [list $buffer $worst]
+      }
+    }
+    set taken_ends [dict create]
+    set trimmed {}
+    foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+      set buffer [lindex $candidate 0]
+      set output [get_pins -of_objects $buffer -filter "direction == output"]
+      set ends [lmap pin [get_fanout -from $output -endpoints_only -flat] { get_full_name $pin }]
+      if {[llength [lmap end $ends { expr {[dict exists $taken_ends $end] ? $end : [continue]} }]]} continue
+      foreach end $ends {
+        dict set taken_ends $end 1
+      }
+      lappend trimmed $buffer
+    }
+    puts $report "pass $pass: hold buffers [llength [get_cells hold*]], taken out [llength $trimmed]"
+    if {![llength $trimmed]} break
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
     global_route -start_incremental
     set nets {}
     foreach buffer $trimmed {
+      puts $report "  [get_full_name $buffer]"
       foreach pin [get_pins -of_objects $buffer] {
         lappend nets [get_full_name [get_nets -of_objects $pin]]
       }
     }
-    # Either net may survive the merge, so both lose their wires.
-    foreach name $nets {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    foreach buffer $trimmed {
-      puts $report [get_full_name $buffer]
-    }
     remove_buffers {*}$trimmed
+    # Either net may survive the merge, so both lose their wires.
     foreach name $nets {
       set net [$block findNet $name]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -101,7 +95,7 @@ if {$hold_trim_guard ne {}} {
       -top_routing_layer [lindex $signal_layers 1] -verbose 1
     # A path that lost a buffer may now miss where two ends shared it; the repair mends that.
     repair_routed_timing {*}$routed_args
-    puts $report "hold buffers after the repair [llength [get_cells hold*]]"
+    puts $report "pass $pass: hold buffers after the repair [llength [get_cells hold*]]"
   }
   close $report
 }
