@@ -368,3 +368,33 @@ The grade's power report (run r10), at 1.25 GHz activity, in mW:
 The idle and quarter-load shares of the standard cells are 10.6% and 39.4%
 of full load on these extracted figures, and the standard cells leak
 0.023 mW of the workload's 17.95 mW.
+
+Release 1.4: the recovered layout
+---------------------------------
+
+The recovered layout is release 1.1's function at 888.8 ps, laid out again
+with less power and area and with spare cells. Its outline, pins and
+abstract are release 1.0's, so the chip can place it in the same spot with
+the same abstract and outline DEF as releases 1.0 to 1.2. For the recovered
+layout:
+
+- ``make lp-outputs`` builds the views into ``build/carmanah_mas_lp/views``
+  with release 1.0's names. Sign-off compares the rebuilt abstract and
+  outline with release 1.0's committed ones, and the rebuilt timing models
+  and spare-cell list with those in ``views/lp/`` (copied by ``make
+  lp-views-commit``). The netlists, SPEF, GDS, power report and capture
+  mask are its own.
+- Its scan chains hold 580 or 581 flops, ordered so that each clock gate's
+  flops stay together. The capture mask lists the same 1,240 bank-fed flops.
+- It carries 490 spare cells in 35 groups (``views/lp/carmanah_mas_spares.tsv``
+  lists each with its kind, cell and centre). Their inputs are tied by the
+  group's own tie cells and their outputs are open, so a fix in metal
+  reconnects a spare's inputs from its tie net to the nets it needs and
+  its output to the load. The spare flops have their clock tied high and
+  sit in no chain; a fix that uses one must also hang it on a leaf of the
+  tree and add it to a chain, or accept it outside the scan test.
+- The spare cells are ``dont_touch`` and named ``spare_*``. They draw
+  leakage alone.
+- The smallest hold margins lie on the banks' input pins, whose timing
+  rests on the banks' typical view (see the specification's recovery
+  section).
