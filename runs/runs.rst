@@ -180,5 +180,38 @@ Utilization is over the L-shaped core.
      - 41,222 / 6,797 um2, 47.3% of rows (grade)
      - `r15_release_1_3.rst <r15_release_1_3.rst>`_
 
+   * - r16
+     - 4cd796e (v1.3), report at 60657b6
+     - release 1.1's layout measured again with the locked testbench: power by unit and group, hold buffers by stage and cause, area by unit, hold pairs
+     - +33.0 (sign-off)
+     - 0
+     - +11.9 (sign-off)
+     - 0
+     - 
+     - 40,956 / 6,777 um2
+     - `r16_recovery_baseline.rst <r16_recovery_baseline.rst>`_
+
+   * - r17
+     - 2b631d3 to 776b9e5
+     - trial layouts of the recovery to the final stage, own power check on each
+     - +15.5 to +42.0 (flow)
+     - 0
+     - +6.3 to +11.6 (flow)
+     - 
+     - 
+     - 6,445 to 6,764 um2
+     - `r17_recovery_trials.rst <r17_recovery_trials.rst>`_
+
+   * - r18
+     - 5b8edaa, recorded at 610fe01
+     - recovered layout: every stage, views, own checks, sign-off with ``--record``, SIGNOFF PASS; two own checks miss (power goals, three marginal hold buffers)
+     - +39.3 (sign-off)
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0 router, 0 deck markers
+     - 37,403 / 6,490 um2 with 490 spare cells, 44.1%
+     - `r18_recovered_layout.rst <r18_recovered_layout.rst>`_
+
 ``signoff.csv`` holds the figures that the sign-off command recorded on the
 last whole run (``make signoff SIGNOFF_FLAGS=--record``).
