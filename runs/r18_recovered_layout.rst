@@ -114,6 +114,87 @@ typical SPEF, mW, and um2):
      - +33.0, +11.9 ps
      - +39.3, +5.1 ps
 
+.. list-table:: By unit, extracted, mW at quarter and full load, and cell area in um2
+   :header-rows: 1
+
+   * - Unit
+     - Quarter, r16
+     - Quarter, r18
+     - Full, r16
+     - Full, r18
+     - Area, r16
+     - Area, r18
+   * - command, address and coordinate
+     - 0.180
+     - 0.201
+     - 0.610
+     - 0.663
+     - 534.8
+     - 539.1
+   * - tile directory and scheduler
+     - 1.416
+     - 1.397
+     - 2.882
+     - 2.770
+     - 1,145.8
+     - 1,066.1
+   * - operand select
+     - 0.625
+     - 0.628
+     - 1.909
+     - 1.961
+     - 990.1
+     - 992.3
+   * - motion and blend
+     - 0.931
+     - 0.935
+     - 2.980
+     - 2.986
+     - 828.5
+     - 769.1
+   * - filters
+     - 0.440
+     - 0.440
+     - 1.616
+     - 1.583
+     - 467.6
+     - 447.3
+   * - coefficients
+     - 0.333
+     - 0.329
+     - 1.958
+     - 1.947
+     - 1,692.8
+     - 1,625.6
+   * - output queue
+     - 0.062
+     - 0.069
+     - 0.182
+     - 0.203
+     - 157.9
+     - 161.0
+   * - fill and credit FIFOs
+     - 0.480
+     - 0.442
+     - 0.529
+     - 0.485
+     - 730.7
+     - 660.8
+   * - clock tree, clock mux and resets
+     - 1.823
+     - 1.554
+     - 3.315
+     - 2.712
+     - 227.9
+     - 173.9
+   * - spare cells and cells of no unit
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 1.2
+     - 54.6
+
 The clock network gave most of the saving (0.60 mW at full load), the hold
 buffers 0.35 mW; the setup repair buffers drew 0.15 mW more. The hold cell
 left at ``cts`` is one that the setup repair put on a bank pin.
