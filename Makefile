@@ -100,7 +100,7 @@ signoff: $(FINAL_GDS) $(ROUTED_PICTURE) $(UNIT_PICTURE) views views-cases eco-ou
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS) || status=1; \
 	$(GRADE_MAKE) checks CHECK_LAYOUT=$(GRADE_FINAL) || status=1; \
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) $(LP_SIGNOFF_FLAGS) || status=1; \
-	$(LP_MAKE) $(LP_CHECKS) CHECK_LAYOUT=$(LP_FINAL) || status=1; \
+	$(LP_MAKE) -k $(LP_CHECKS) CHECK_LAYOUT=$(LP_FINAL) || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

@@ -54,7 +54,7 @@ lp-outputs: $(LP_DESIGN)
 # Release 1.0's own checks, and those of the spare cells.
 LP_CHECKS := checks check-spares check-hold-buffers check-targets
 lp-checks: $(LP_DESIGN)
-	$(LP_MAKE) $(LP_CHECKS) CHECK_LAYOUT=$(LP_FINAL)
+	$(LP_MAKE) -k $(LP_CHECKS) CHECK_LAYOUT=$(LP_FINAL)
 
 lp-checks-cases: $(LP_DESIGN)
 	$(LP_MAKE) checks-cases check-spares-cases check-recovery-cases CHECK_LAYOUT=$(LP_FINAL)

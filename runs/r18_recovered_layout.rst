@@ -52,7 +52,7 @@ Own checks
     power_ratio: PASS idle 9.6% (at most 15%), quarter 38.5% (at most 40%) of full load; standard cells 1.4077, 5.6529, 14.6700 mW
     reset_xcheck: PASS 0 of 5587 control output samples unknown after reset
     scan_shift: PASS 9295 of 9295 scan flops on 16 chains of 580-581 flops, 0 bits wrong, 35 spare flops left out
-    netlist_shares: PASS gated flops 8952 of 9303 (96.2%, at least 90%), SLVT cells 670 of 36931 (1.8%, at most 28%), 490 spare cells left out
+    netlist_shares: PASS gated flops 8952 of 9303 (96.2%, at least 90%), SLVT cells 670 of 36913 (1.8%, at most 28%), 490 spare cells left out
     spare_cells: PASS 35 groups, 490 spare cells (...), 53.1 um2 = 0.82% of 6436.8 um2 of standard cells (at most 1.5%), farthest cell 22.36 um from a group's centre (at most 25 um)
     hold_buffers: FAIL 225 hold buffers (at most 1800), 222 of them needed at the 4 ps margin, ...; 3 not needed: hold4196 (5.6 ps without it), hold4192 (4.9 ps without it), hold4189 (4.4 ps without it)
     recovery_targets: FAIL full load 14.67 mW own (at most 14.080), 15.31 mW extracted (at most 14.70); quarter 38.5% own, 39.2% extracted (at most 37.0%); idle 9.6% own, 10.6% extracted (at most 15%); area 6436.8 um2 without 490 spare cells (at most 6574)
