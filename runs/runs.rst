@@ -213,5 +213,16 @@ Utilization is over the L-shaped core.
      - 37,403 / 6,490 um2 with 490 spare cells, 44.1%
      - `r18_recovered_layout.rst <r18_recovered_layout.rst>`_
 
+   * - r19
+     - 610fe01 (v1.4)
+     - release: all four layouts from a clean checkout, whole sign-off of all four with ``--release``, SIGNOFF PASS on each; three release DEFs unchanged, the recovered layout's equal to r18's; two own checks of the recovered layout miss (listed)
+     - +39.3 (sign-off, recovered)
+     - 0
+     - +5.1 (sign-off, recovered)
+     - 0
+     - 0 router, 0 deck markers
+     - 37,403 / 6,490 um2 with 490 spare cells (recovered)
+     - `r19_release_1_4.rst <r19_release_1_4.rst>`_
+
 ``signoff.csv`` holds the figures that the sign-off command recorded on the
 last whole run (``make signoff SIGNOFF_FLAGS=--record``).

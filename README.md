@@ -6,7 +6,8 @@ walks an affine map into an interlaced source, reads a 4x4 footprint from
 three fields held in eight SRAM banks, rebuilds the missing lines with a
 motion-adaptive blend, and filters the result with a 32-phase polyphase
 kernel. It is hardened on ASAP7 as one flat L-shaped block, at 1.125 GHz
-(releases 1.0 and 1.1) and at 1.25 GHz (the grade of release 1.2).
+(releases 1.0 and 1.1, and the recovered layout of release 1.4) and at
+1.25 GHz (the grade of release 1.2).
 
 ![Placement by unit, the 1.25 GHz grade (runs r10 to r12)](runs/r10_units.png)
 
@@ -16,34 +17,74 @@ purple; coefficients brown; output queue pink; fill and credit FIFOs olive;
 clock tree and resets dark grey. Banks grey, signal pins black, the free
 notch hatched. Drawn by `make grade-outputs` (`unit-picture`).
 
-Release 1.3 changes the testbench alone. Its guard now keeps every reset
-edge off both clock grids in both simulators (in Verilator it read the time
-as whole nanoseconds, so a reset could land on an `fclk` edge, as random
-seed 30 showed), one seed draws one stimulus in both simulators, the
-seeded runs draw the instant of every reset, and `make regress` runs them
-over many seeds. The port-timing check allows no delay, and the second
-restart near two close compute resets is allowed only where the RTL can
-send it. The RTL, constraints, flow and all three layouts are those of
-release 1.2.
+Release 1.4 adds a power- and area-recovered layout of release 1.1's
+function at 1.125 GHz (configuration `carmanah_mas_lp`), laid out again from
+synthesis in release 1.0's outline, pins and abstract with a 4 ps hold
+margin on the final layout alone, the kit's delay cells and a hold trim,
+scan chains ordered by clock gate, a sparser clock tree, and 490 spare
+cells for fixes in metal alone. It has 94% fewer hold buffers and 5% less
+cell area than release 1.1, and 4.1% less full-load power; its two power
+goals (8% less full-load power, quarter load at most 37%) are missed and
+listed. Release 1.3 changed the testbench alone, which is locked for this
+release. Release 1.2 added a faster speed grade: release 1.1's function at
+1.25 GHz (800 ps), laid out again in release 1.0's outline, pins and
+abstract. Release 1.1 added a programmable output range (register `CLIP`)
+as an ECO on release 1.0's layout. All earlier releases stay buildable as
+they were: `make` rebuilds release 1.0's routed DEF (sha256
+`40803ae4...cfd6`, as in runs r06 to r19), the ECO's (sha256
+`5db84386...0329`, as in runs r08 to r19) and the grade's (sha256
+`0498401c...8cb4`, as in runs r12 to r19) unchanged.
 
-Release 1.2 adds a faster speed grade: release 1.1's function and cycle
-behaviour with the compute clock at 1.25 GHz (800 ps), laid out again from
-synthesis in release 1.0's outline, pins and abstract, so that the chip can
-place either grade in the same spot. Release 1.1 added a programmable
-output range (register `CLIP`) as an ECO on release 1.0's layout. Both
-earlier releases stay buildable as they were: `make` rebuilds release 1.0's
-routed DEF (sha256 `40803ae4...cfd6`, as in runs r06 to r15) and the
-ECO's (sha256 `5db84386...0329`, as in runs r08 to r15) unchanged.
+![Recovered layout: spare cells green, hold buffers red (run r18)](runs/r18_recovery.png)
 
-This is **release 1.3** (tag `v1.3`, commit 4cd796e). The release run r15
-built all three layouts from a clean checkout of it and gave SIGNOFF PASS
-with `--release` on each (30 checks for the grade, 31 for the ECO's layout,
-30 for release 1.0's), nothing pending, every own check passed on all three
-layouts, and all three routed DEFs equal release 1.2's. The recorded run
-r14 (commit aeb7348) had done the same with `--record`. The testbench's
-figures come from runs r13 to r15. Release 1.2 (tag `v1.2`, commit 6f7be7d)
-was released by run r12; the grade's figures below come from that run, and
-runs r14 and r15 measured the same.
+The recovered layout's placement, cells light blue, banks grey: the 35
+spare-cell groups are green and the 225 remaining hold buffers red, most of
+them at the command and fill input pins. Drawn by `make lp-picture`.
+
+This is **release 1.4** (tag `v1.4`, commit 610fe01). The release run r19 built all
+four layouts from a clean checkout of it and gave SIGNOFF PASS with
+`--release` on each (30 checks for release 1.0, the grade and the recovered
+layout, 31 for the ECO's layout), with nothing open in sign-off. Every own
+check passed on the three earlier layouts; on the recovered layout two own
+checks miss and stand in `signoff/pending` (the power goals, and three of
+225 hold buffers that the check's estimate finds not needed). The three
+earlier routed DEFs equal release 1.3's, and the recovered layout's equals
+that of run r18, whose `--record` run (commit 610fe01) holds its row. The
+figures below come from runs r16 to r19; the records of r19 and this README
+are in the commits after 610fe01. Release 1.3 (tag `v1.3`, commit 4cd796e)
+was released by run r15.
+
+### Release 1.4, the recovered layout
+
+Goals are set against release 1.1's figures measured again with the locked
+testbench (run r16). Own-check figures are on placement estimates,
+"extracted" on the views' typical SPEF.
+
+| Target | Release 1.1 (r16) | Goal | Recovered layout | Run |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 30 checks, nothing open in sign-off | r18, r19 |
+| Hold buffers, all stages | 3,687 | at most 1,800, each on an end that fails hold at the 4 ps margin without it | 225; 222 needed by the check's estimate, 3 keep their end 4.4 to 5.6 ps without them (**listed miss**) | own check `hold_buffers`, r18 |
+| Full-load standard-cell power, own check / extracted | 15.30 / 15.98 mW | at most 14.08 / 14.70 mW | 14.67 / 15.31 mW, 4.1% and 4.2% lower (**listed miss**) | own check `recovery_targets`, r18 |
+| Quarter-load power, own check / extracted | 38.6% / 39.4% | at most 37.0% of the recovered full load | 38.5% / 39.2% (**listed miss**) | `recovery_targets`, r18 |
+| Idle share | 9.6% / 10.7% | at most 15% | 9.6% / 10.6% | `power_ratio`, `recovery_targets`, r18 |
+| Standard-cell area, spare cells left out | 6,777 um² | at most 6,574 um² | 6,437 um² (5.0% lower) | `recovery_targets`, r18 |
+| Spare cells | none | groups within 25 um of every cell, at most 1.5% of the area | 35 groups of 14 (490 cells), 53.1 um² (0.82%), every cell within 22.4 um | own check `spare_cells`, r18 |
+| Setup (slow) and hold (fast), both modes | +33.0 / +11.9 ps | at least +26.7 ps, hold positive | +39.3 / +5.1 ps | sign-off goals, r18 |
+| Static IR drop per rail | 1.94% | at most 3% | 1.89% | r18 |
+| Flops behind clock gates, SLVT cells | 96.2%, 0.9% | at least 90%, at most 28% | 96.2% (8,952 of 9,303), 1.8%; spare cells left out | own check, r18 |
+| Scan | 16 chains of 579 to 600 | 16 chains within 5% | 580 to 581 flops, shift passes, 35 spare flops in no chain | own check, r18 |
+| Latency, throughput | 17 cycles, 87.8% | 17 cycles, at least 75% | 17 cycles, 87.8% (locked bench) | r18 |
+| Coverage, mutants | 100% / 99.76%, 30/30 and 20/20 | 90%, 26 of 30 and 14 of 20 | 100% lines, 99.76% branches, 30 of 30, 20 of 20 | r18 |
+| Outline, pins, abstract | release 1.0's | release 1.0's | rebuilt abstract and outline equal to release 1.0's | `rebuilt`, r18 |
+| Cells | 40,956 routed | | 33,505 synthesized, 37,403 routed (490 spare) | r18 |
+
+Where the power went and why the goals are missed is in the
+specification's recovery section and in runs r16 to r18: the quarter run
+delivers its words at 30.3% of the workload's rate, so the pixel-driven
+power alone sets a 30.3% floor on its share, and reaching 37% would need
+the idle floor about 0.38 mW lower. Most of that floor is 351 registers
+that synthesis keeps ungated because their load enables are folded with the
+synchronous reset (review R45 to R47).
 
 ### Release 1.3, the testbench
 
@@ -156,7 +197,7 @@ in the flow settings and in the specification's limits.
 ## Closed
 
 The specification, interface note, integration notes, review table (R1 to
-R44) and protocol models; the reference model and the testbench (twelve
+R54, P1 to P5) and protocol models; the reference model and the testbench (twelve
 runs, with port-timing, fabric-model and test-mode checks, and the output
 range's cases from release 1.1), its reset guard, stimulus digest and
 seeded reset instants, the seed regression and the bench's named cases
@@ -168,9 +209,31 @@ the 1.25 GHz grade, laid out from synthesis at 800 ps with release 1.0's
 pins, its timing plan reviewed (R31 to R38); the hand-off views of all
 three layouts with their check and bad cases; every sign-off check and
 every own check (scan shift, reset four-state, power ratios, gating and
-SLVT shares) on all three layouts.
+SLVT shares) on all three layouts. For release 1.4: the recovery report of
+release 1.1 (run r16), the hold margin derived end by end (`make
+hold-pairs`), the recovered layout with its spare cells, hold trim and
+views, signed off and recorded (run r18), its own checks of spare cells,
+hold buffers and targets with their bad cases, and the plan's review (P1 to
+P5, R45 to R54).
 
 ## Open, misses and weaknesses
+
+- Release 1.4's power goals are missed and listed in `signoff/pending`:
+  full load 14.67 mW (own check) and 15.31 mW (extracted) against 14.08 and
+  14.70 mW, quarter load 38.5% and 39.2% against 37.0%. Three attempts of
+  different kinds (hold padding, clock power, gating of the ungated
+  registers) came no closer than 14.46 mW and 38.1% (run r17). Gating the
+  351 ungated registers needs their reset written outside the load enable,
+  which lies outside this job (review R46).
+- Release 1.4's hold-buffer check finds 3 of 225 buffers whose ends keep
+  4.4 to 5.6 ps without them in its single-corner estimate; the flow's trim,
+  which times both corners in one session, read them under its 5 ps. Listed
+  in `signoff/pending`.
+- The recovered layout's smallest hold margin is a bank pin (+5.1 ps in
+  sign-off), which rests on the banks' typical view (review R49). Its scan
+  links are longer than the releases' (routed wire +9.6% in the trial of
+  run r17), and its spare flops have their clocks tied: a fix that uses one
+  must hang it on the tree.
 
 - The sign-off's DRC runs its deck on 55 of the die's 273 windows in a
   run. On the layout of release 1.0, DRC alone also passed six other
@@ -252,19 +315,31 @@ The grade's views come from `make grade-outputs` into
 outline equal release 1.0's, and its timing models, at 800 ps, are kept in
 `views/1250/` (`make grade-views-commit`).
 
+The recovered layout's views come from `make lp-outputs` into
+`build/carmanah_mas_lp/views/`, with the same names and the spare-cell list
+(`carmanah_mas_spares.tsv`: each spare cell's kind, cell and centre). Its
+abstract and outline equal release 1.0's, and its timing models and spare
+list are kept in `views/lp/` (`make lp-views-commit`).
+
 ## Using it
 
 `make ci` is the test command: the testbench with coverage and mutants
 through sign-off, release 1.1's patched testbench with coverage, the grade's
-bench at 800 ps with coverage, and for release 1.0 and for the grade the
-flow through global placement with the floorplan check (and its bad cases
-on release 1.0), equivalence of the flow's last netlist with the RTL, and
-the early constraint check on the placed layout (about 14 minutes).
+bench at 800 ps with coverage, and for release 1.0, the grade and the
+recovered layout the flow through global placement with the floorplan check
+(and its bad cases on release 1.0), equivalence of the flow's last netlist
+with the RTL, and the early constraint check on the placed layout (about 16
+minutes; the recovered layout's RTL is release 1.1's, whose bench CI runs).
 `make signoff` builds every stage to the GDS and the hand-off views of
-release 1.0, the ECO of release 1.1 and the grade, and runs the whole
-sign-off and the own checks on each layout (about an hour and a half;
+release 1.0, the ECO of release 1.1, the grade and the recovered layout, and
+runs the whole sign-off and the own checks on each layout (about two hours;
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
-`GRADE_SIGNOFF_FLAGS` sets the grade's flags apart). `make eco` alone makes
+`GRADE_SIGNOFF_FLAGS` and `LP_SIGNOFF_FLAGS` set the grade's and the
+recovered layout's flags apart). `make lp`, `make lp-outputs` and `make
+lp-checks` build the recovered layout, its views and pictures, and its own
+checks (`make lp-checks-cases` their bad cases); `make recovery-report`
+sums power, hold buffers and area of a layout by unit and group, and `make
+hold-pairs` pairs the flow's hold slack with sign-off's end by end. `make eco` alone makes
 the ECO's final database from release 1.0's, `make eco-outputs` its GDS,
 views and pictures, and `make eco-checks` the own checks on it; `make
 grade`, `make grade-outputs` and `make grade-checks` do the same for the
@@ -294,12 +369,12 @@ equivalence tools, their versions and the step each runs are listed in
 | `eco/` | release 1.1: RTL and bench patches, the patch logic, the ECO scripts and their make include |
 | `models/` | behavioural model of the 128x64 bank macro |
 | `constraints/` | timing constraints by mode, the grade's functional constraints at 800 ps |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, GDS and view scripts; the grade's settings and make include |
-| `views/` | the released abstract, outline and timing models (generated by `make views-commit`), release 1.1's models in `views/clip/`, the grade's in `views/1250/` |
+| `flow/` | floorplan, power grid, scan, spare cells, placement, clock tree, routing, GDS and view scripts; the grade's and the recovered layout's settings and make includes |
+| `views/` | the released abstract, outline and timing models (generated by `make views-commit`), release 1.1's models in `views/clip/`, the grade's in `views/1250/`, the recovered layout's models and spare-cell list in `views/lp/` |
 | `tools/` | tool commands, synthesis script, equivalence job |
-| `signoff/` | sign-off configurations of release 1.0, of the ECO and of the grade, the specification's limits, bump feed points |
+| `signoff/` | sign-off configurations of release 1.0, of the ECO, of the grade and of the recovered layout, the specification's limits, bump feed points, the open items |
 | `model/` | protocol models |
-| `scripts/` | own checks, the power report, the seed regression and the bench cases |
+| `scripts/` | own checks (with those of the recovered layout), the power report, the recovery report and hold pairs, the seed regression and the bench cases |
 | `doc/` | specification, interface note, integration notes, review table |
 | `runs/` | run table and records |
 | `tests/` | the time probe; in `cases/` bad inputs for the own checks and the bench, and the bench's named cases |
