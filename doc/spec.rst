@@ -1487,3 +1487,267 @@ Gating them needs the reset written outside the enable, a change of the
 RTL's reset style that lies outside this job. What limits the full load is
 the pixel-driven part, which no measure of the plan reduces beyond its
 clock and hold buffers.
+
+Release 1.5: the idle floor
+===========================
+
+Release 1.5 lowers the idle floor of the recovered layout, so that the
+quarter-load share falls to 37%. It is the configuration
+``carmanah_mas_lp`` built again from release 1.4's sources with one more
+RTL patch (``lp/clock_gates.patch``, applied after ``eco/rtl.patch``) and
+the same settings, plus the placement of the new gates. Release 1.4's
+layout stays buildable from tag ``v1.4``.
+
+Where the floor goes
+--------------------
+
+``scripts/floor_report.py`` splits release 1.4's layout (run r18) at its
+clock gates: the trunk is every clock buffer between a clock port and the
+first gate or flop, the gates are the gate cells, and the leaf buffers are
+those behind a gate. It reads the cells' power from the recovery report's
+sessions and each gate's open cycles from the toggles of its gated clock in
+the bench's activity files. In mW, own check and extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Idle
+     - Quarter load
+     - Full load
+   * - trunk (103 buffers and the clock multiplexer)
+     - 0.676 / 0.866
+     - 0.676 / 0.866
+     - 0.676 / 0.866
+   * - clock gates (207)
+     - 0.088 / 0.088
+     - 0.111 / 0.113
+     - 0.142 / 0.147
+   * - leaf buffers (807)
+     - 0.003 / 0.004
+     - 0.421 / 0.557
+     - 1.271 / 1.680
+   * - flops behind gates (8,952)
+     - 0.017 / 0.017
+     - 1.784 / 1.782
+     - 5.360 / 5.355
+   * - ungated flops (351)
+     - 0.464 / 0.464
+     - 0.480 / 0.479
+     - 0.510 / 0.509
+   * - other logic
+     - 0.141 / 0.159
+     - 2.160 / 2.177
+     - 6.692 / 6.732
+   * - leakage
+     - 0.020 / 0.020
+     - 0.022 / 0.022
+     - 0.020 / 0.020
+
+The trunk is 0.87 mW of the 1.62 mW extracted floor and toggles in every
+cycle of every run. Its load is the clock pins of the 207 gates and of the
+351 ungated flops. Sharing each trunk buffer's power among the sinks below
+it gives the coefficient tables 0.27 mW (64 gates and their 64 written
+bits), the bank scheduler 0.13 mW, the tile directory 0.09 mW, the fill
+and credit FIFOs 0.15 mW, and the output queue 0.04 mW. The ungated flops
+split into synchronizer stages (52, 0.063 mW), Gray pointers (18,
+0.022 mW), binary pointers (24, 0.029 mW), counters (29, 0.039 mW), valid
+bits and handshake flags (116, 0.164 mW) and other flags (112, 0.147 mW).
+
+The gates' open cycles, weighted by their flops, by unit (idle, quarter,
+workload; 4,436, 16,114 and 19,500 cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Flops
+     - Open share
+   * - coefficients
+     - 66
+     - 2,782
+     - 0%, 2.0%, 6.7%
+   * - tile directory
+     - 17
+     - 376
+     - 0%, 0%, 0%
+   * - command decode and configuration
+     - 13
+     - 453
+     - 0.9%, 0.3%, 0.3%
+   * - output queue
+     - 23
+     - 334
+     - 1.2%, 4.4%, 11.8%
+   * - fill FIFO
+     - 20
+     - 1,191
+     - 0%, 4.9%, 5.5%
+   * - credit FIFO
+     - 16
+     - 64
+     - 0%, 0%, 0%
+   * - operand select
+     - 15
+     - 1,276
+     - 0%, 9.8%, 29.9%
+   * - bank scheduler
+     - 19
+     - 817
+     - 0%, 20.4%, 59.0%
+   * - blend, filters, coordinates, address generator
+     - 18
+     - 1,659
+     - 0%, 25.4%, 84.0%
+
+Targets
+-------
+
+The baseline is run r18. A saving that appears whole in every run lowers
+the quarter share only by its part above 37% of the full-load saving, so
+37% needs the quarter run's saving, less 0.37 times the full load's, to
+reach 0.23 mW in the own check and 0.33 mW extracted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4 (r18)
+     - Release 1.5
+   * - quarter-load share, own check and extracted
+     - 38.5% and 39.2%
+     - at most 37.0% in both
+   * - idle power, own check and extracted
+     - 1.408 and 1.617 mW
+     - reported, at most 15% of full load
+   * - full-load power, own check and extracted
+     - 14.67 and 15.31 mW
+     - at most 14.82 and 15.46 mW (release 1.4's goal of 14.08 and
+       14.70 mW stays listed)
+   * - hold buffers
+     - 225
+     - at most 1,800, each needed at the margin below
+   * - standard-cell area, spare cells left out
+     - 6,436.8 um2
+     - at most 6,574 um2
+   * - setup (slow) and hold (fast) in sign-off
+     - +39.3 and +5.1 ps
+     - at least +26.7 ps, hold positive
+   * - flops behind clock gates
+     - 96.2%
+     - at least 90%
+   * - latency and throughput
+     - 17 cycles, 87.8%
+     - 17 cycles, at least 75%, every port transfer in the same cycle
+
+Gates ahead of the leaf gates
+-----------------------------
+
+The plan cuts the trunk where whole branches stay shut through the quarter
+run: storage that is written only on a configuration or coefficient
+command, a fill completion or an output word. One gate of the wrapper
+``cm_clock_gate`` stands ahead of each such branch, and synthesis still
+gates the registers below it by their own enables. Registers whose load
+enable is folded with a synchronous reset, which synthesis leaves ungated,
+are gated at their cause: their reset is a term of the gate above them, so
+their clock stops outside reset and outside their loads, and the reset
+still reaches them through the open gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers below it
+     - Enable
+     - Expected saving, idle / quarter / full, own and extracted (mW)
+   * - ``u_coeff.u_table_gate``
+     - tables and written bits (2,624 flops, 64 gates, 64 ungated flops)
+     - ``coef_write | rst``
+     - 0.33/0.32/0.31 and 0.38/0.37/0.36
+   * - ``u_tiledir.u_slot_gate``
+     - tags, render numbers, slot state (424 flops, 17 gates, 48 ungated)
+     - reset, ``tc_last``, ``|retired_q``, ``fill_done``, ``fill_abort``,
+       ``|pending_q``
+     - 0.14/0.14/0.14 and 0.16/0.16/0.16
+   * - ``u_cmd.u_config_gate``
+     - configuration registers and the coefficient write's fields (298
+       flops, 10 gates)
+     - ``rst | (cd_valid_q & ~cd_render_q)``
+     - 0.02/0.02/0.02 and 0.03/0.03/0.03
+   * - ``u_outq.u_ring_gate``
+     - the ring (304 flops, 19 gates)
+     - ``h2_valid``
+     - 0.04/0.03/0.01 and 0.04/0.03/0.01
+   * - ``u_fill.u_word_gate`` (``fclk``)
+     - the FIFO words (1,032 flops, 16 gates)
+     - ``in_valid_q``
+     - 0.02/0.02/0.02 and 0.02/0.02/0.02
+
+Each saving is the branch's share of the trunk, the clock pins of its gates
+and the power of its ungated flops, times the share of cycles in which the
+new gate is closed, less one more trunk sink and the gate's own clock pin.
+In all, 0.55, 0.53 and 0.49 mW in the own check and 0.63, 0.60 and
+0.56 mW extracted, which gives 0.35 and 0.40 mW against the 0.23 and
+0.33 mW needed: a quarter share of about 36.1% and 36.6%.
+
+Every enable comes from registers of the cycle before, so no new gate sits
+on the bank-conflict path. The tile directory's slot state also loads on
+the retire pulse, which comes from the tag compare late in the cycle. The
+gate takes ``tc_last`` instead (the last pixel of a render is at TC,
+passing or held), which is a superset from registers. No enable follows a
+port or a synchronizer in the same cycle: the fill words' gate reads the
+port register's valid bit, which every push needs, one cycle after the
+beat is taken.
+
+What stays as it is:
+
+- Synchronizer stages and the Gray pointers that start crossing bounds are
+  never gated.
+- The command queue loads on ``cmd_valid`` in the cycle of the port, and
+  with the block idle no register holds that term a cycle ahead. Its two
+  gates keep no gate above them, since a same-cycle enable there would
+  leave about 170 ps for the logic behind ``cmd_valid``.
+- The credit FIFO's 16 gates drive four flops each, and its ungated flops
+  are synchronizer stages, Gray and binary pointers.
+- The pipeline's gates open with every word (25.4% of the quarter run's
+  cycles), and a gate over several stages stays open through each render.
+  Their trunk share is under 0.04 mW in idle, so an upper gate would save
+  under 0.03 mW in the quarter run.
+- The bank scheduler's ungated flops (about 0.1 mW of their own and
+  0.1 mW of trunk) sit on the stall path, which drives gate enables across
+  the block. They stay ungated in this release.
+- Single ungated counters and flags elsewhere: a gate costs about as much
+  as two or three flops' clock pins.
+
+Placement and tree
+------------------
+
+Each new gate is placed by query (``upper_gate_pattern``) at the centre of
+the registers below it, through the leaf gates, before the tree is built,
+and the tree builder then builds its branch from there. Clocks are ideal
+until the tree is built, so every idea is judged after it, on the routed
+layout, with the power check on its parasitics. The records report setup
+on paths that leave a new gate's branch (the tables into the lookup
+registers, the ring into the output register, the words into the read
+side) and the slack of the new enables.
+
+Hold margin and checks
+----------------------
+
+The hold margin is derived again on the first trial layout with the new
+gates (``make hold-pairs``): the flow's largest optimism against sign-off
+on ends within 20 ps of the margin, plus 1 ps for the configuration's hold
+goal of +1 ps. Release 1.4's 4 ps stays until then.
+
+- ``lp/cm_gate_checks.sv``, compiled into every bench run, checks each new
+  gate: it is open in every cycle in which a register below it would
+  change, closed where the condition above says they hold, and every
+  register below it with a synchronous reset holds its reset value after
+  each reset alone. Bad cases in ``tests/cases/`` narrow and widen each
+  enable and cut a reset, and each must make the checks fail.
+- ``scripts/port_compare.sh`` compares every port transfer of the bench's
+  runs, seed by seed, with release 1.4's RTL, and a directed case sends
+  the first command and the first fill after 4,000 idle cycles. A patch
+  that moves one transfer by a cycle must make it fail.
+- Sign-off's mutant and coverage checks run on the patched RTL.

@@ -7,10 +7,17 @@ LP_BUILD := build/$(TOP)_lp
 LP_SRC := $(LP_BUILD)/src
 LP_CONFIG := signoff/$(TOP)_lp.toml
 LP_SETTINGS := flow/settings_lp.tcl
-LP_RTL_PATCHES :=
+# Release 1.5: clock gates ahead of the leaf gates of the coefficient tables, the tile directory's slot state, the
+# configuration registers, the output queue's ring and the fill FIFO's words, behind the clock-gate wrapper that
+# the patch adds. The checks of their enables bind into the bench's runs.
+LP_RTL_PATCHES := lp/clock_gates.patch
+LP_NEW_RTL := rtl/cm_clock_gate.sv
+LP_CHECKS_SV := lp/cm_gate_checks.sv
 LP_SPARE_CELLS ?= yes
-LP_RTL_FILES := $(addprefix $(LP_SRC)/,$(RTL_FILES))
-LP_BENCH_FILES := $(addprefix $(LP_SRC)/,$(BENCH_FILES))
+LP_RTL_LIST := $(patsubst rtl/cm_clock_mux.sv,rtl/cm_clock_mux.sv $(LP_NEW_RTL),$(RTL_FILES))
+LP_BENCH_LIST := $(BENCH_FILES:tb/carmanah_mas_tb.sv=tb/$(notdir $(LP_CHECKS_SV)) tb/carmanah_mas_tb.sv)
+LP_RTL_FILES := $(addprefix $(LP_SRC)/,$(LP_RTL_LIST))
+LP_BENCH_FILES := $(addprefix $(LP_SRC)/,$(LP_BENCH_LIST))
 LP_FINAL := $(LP_BUILD)/final/$(TOP).odb
 LP_DESIGN := $(LP_SRC)/design.json
 
@@ -28,12 +35,17 @@ ifeq ($(DESIGN_BUILD),build/$(TOP))
 # Release 1.1's patched copy with the recovery's patches applied after it; the copy's design file names the
 # copy's sources.
 $(ECO_RTL_FILES) $(ECO_BENCH_FILES): $(ECO_SRC)/design.json ;
-$(eval $(call stage_inputs,src,$(ECO_SRC)/design.json $(ECO_RTL_FILES) $(ECO_BENCH_FILES) $(LP_RTL_PATCHES),,$(LP_BUILD)))
+$(eval $(call stage_inputs,src,$(ECO_SRC)/design.json $(ECO_RTL_FILES) $(ECO_BENCH_FILES) $(LP_RTL_PATCHES) \
+  $(LP_CHECKS_SV) flow/lp.mk,,$(LP_BUILD)))
 $(LP_DESIGN): $(LP_BUILD)/src/inputs.sha256
 	rm -rf $(LP_SRC)/rtl $(LP_SRC)/tb
 	cd $(ECO_SRC) && cp --parents $(RTL_FILES) $(BENCH_FILES) $(abspath $(LP_SRC))/
 	for patch in $(LP_RTL_PATCHES); do patch -d $(LP_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
-	sed 's|"$(ECO_SRC)/|"$(LP_SRC)/|' $(ECO_SRC)/design.json > $@
+	cp $(LP_CHECKS_SV) $(LP_SRC)/tb/
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["files"] = ["$(LP_SRC)/" + f for f in sys.argv[2].split()]; \
+	  d["bench"]["files"] = ["$(LP_SRC)/" + f for f in sys.argv[3].split()]; \
+	  json.dump(d, open(sys.argv[4], "w"), indent=2)' $(ECO_SRC)/design.json "$(LP_RTL_LIST)" "$(LP_BENCH_LIST)" $@
 
 # STAGES
 LP_TARGETS := synth floorplan pdn ir place spares cts route final gds eq paths paths-stage check-floorplan \

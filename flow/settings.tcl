@@ -133,6 +133,7 @@ set clock_max_skew 40
 set clock_cluster_diameter {}              ;# um, the tree builder's own when empty
 set clock_cap_derate {}                    ;# share of a tree cell's capacitance limit that it may drive
 set clock_max_slew {}                      ;# ps at the registers, the tree builder's aim when empty
+set upper_gate_pattern {}                  ;# clock gates ahead of other gates, placed at the centre of the registers below them
 set bank_clock_pin clk
 set bank_clock_port clk
 set hold_margin 10

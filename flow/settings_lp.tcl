@@ -22,6 +22,9 @@ set scan_order_by_gate 1
 # typical corner, and each leaf buffer then drives about twice the flops.
 set clock_max_slew 60
 
+# The clock gates ahead of the leaf gates stand at the centre of the registers below them.
+set upper_gate_pattern {u_*.u_*_gate.u_gate}
+
 # FINAL REPAIR
 # Sign-off read setup 6.5 ps better than the flow's extraction on release 1.1; 25 ps keeps the goal of 26.7 ps.
 # Hold buffers whose end keeps 1 ps beyond the margin without them are taken out after the repair.

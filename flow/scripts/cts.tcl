@@ -20,6 +20,60 @@ foreach inst [$block getInsts] {
   }
 }
 
+# UPPER CLOCK GATES
+# A gate ahead of other gates is placed at the centre of the registers below it, so that the branch which it
+# stops starts among them and the tree is built through it from there.
+proc registers_below {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      set output [$inst findITerm GCLK]
+      if {[$output getNet] ne "NULL"} {
+        lappend registers {*}[registers_below [$output getNet]]
+      }
+    } elseif {[$master isSequential] && ![$master isBlock]} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+if {$upper_gate_pattern ne ""} {
+  file mkdir $build/cts
+  set gate_report [open $build/cts/upper_gates.txt w]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match $upper_gate_pattern [$inst getName]]} continue
+    set registers [registers_below [[$inst findITerm GCLK] getNet]]
+    if {$registers eq {}} {
+      error "clock gate [$inst getName] has no register below it"
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach register $registers {
+      lassign [$register getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {round($sum_x / double([llength $registers]))}]
+    set centre_y [expr {round($sum_y / double([llength $registers]))}]
+    lassign [$inst getLocation] x y
+    $inst setLocation $centre_x $centre_y
+    $inst setPlacementStatus PLACED
+    puts $gate_report [format "%-32s %5d registers, centre (%.2f, %.2f) um, moved %.2f um" [$inst getName] \
+      [llength $registers] [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}] \
+      [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / double($dbu)}]]
+    incr moved
+  }
+  close $gate_report
+  if {$moved == 0} {
+    error "no clock gate matches $upper_gate_pattern"
+  }
+  detailed_placement
+}
+
 # TREES
 set tree_args {}
 if {$clock_cluster_diameter ne {}} {
