@@ -107,7 +107,7 @@ signoff: $(FINAL_GDS) $(ROUTED_PICTURE) $(UNIT_PICTURE) views views-cases eco-ou
 # Every step runs even after a failure, so that one run shows all of them; the last line counts them.
 CI_STEPS := bench eco-bench place check-floorplan check-floorplan-cases eq early \
   grade-bench grade-place grade-check-floorplan grade-eq grade-early \
-  lp-place lp-check-floorplan lp-eq lp-early
+  lp-bench lp-place lp-check-floorplan lp-eq lp-early
 
 .PHONY: ci
 ci:

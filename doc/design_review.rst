@@ -726,6 +726,46 @@ run.
        lp-views-commit``), and the recorded run writes the recovered
        layout's row (run r19).
      - sign-off's ``rebuilt`` and ``record`` checks (run r19)
+   * - F1
+     - An idle-power goal alone does not secure the quarter-load share: a
+       saving that appears whole in every run moves the share only by its
+       part above 37% of the full-load saving, so 0.23 mW in the own check
+       and 0.33 mW extracted need a floor saving of 0.36 and 0.53 mW.
+     - high
+     - The targets name the share in both reports, and the plan credits
+       each gate with its saving in each run from the gates' open counts
+       before the run that spends it.
+     - own check ``recovery_targets``, floor report (runs r20 and r21)
+   * - F2
+     - An upper enable taken from a port or a synchronizer output in the
+       same cycle (the command queue on ``cmd_valid``, the fill FIFO's read
+       side on the second synchronizer stage) has less time than the leaf
+       enable below it, because the upper gate sees its clock earlier.
+     - high
+     - Every new enable is taken from registers of the cycle before: the
+       fill words' gate from the port register's valid bit, and the command
+       queue keeps no gate above it. A directed case sends the first command
+       and the first fill after 4,000 idle cycles and compares every port
+       transfer with release 1.4's RTL.
+     - ``scripts/port_compare.sh`` (long-idle case), enable slack report
+       (run r21)
+   * - F3
+     - Clocks are ideal until the tree is built, so an upper gate's early
+       clock, its enable's slack and the trunk's saving do not exist at
+       placement, and ideas judged there would be judged on nothing.
+     - medium
+     - Every idea is judged on the routed layout with the power check on
+       its parasitics, and the enables' slack is read after the tree.
+     - trials t1 and t2 of run r20
+   * - F4
+     - Release 1.4's 4 ps hold margin covers the flow's optimism of up to
+       3.96 ps on ends under 30 ps, which leaves no room for the
+       configuration's hold goal of +1 ps.
+     - medium
+     - The margin is derived again on the first trial layout with the new
+       gates: the flow's largest optimism on ends within 20 ps of the
+       margin, plus 1 ps.
+     - ``make hold-pairs`` on trial t2 (run r20)
 
 The review of the grade's timing plan also worked these cases on the layout
 of run r10, and they held:

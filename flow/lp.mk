@@ -90,7 +90,7 @@ lp-views-commit: lp-outputs
 	cp $(LP_BUILD)/views/*.lib $(LP_BUILD)/views/$(TOP)_spares.tsv views/lp/
 
 lp-bench: $(LP_DESIGN)
-	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out build/signoff-lp-bench
+	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-lp-bench
 
 # Constraints and taps on the recovered layout's placement.
 lp-early: lp-place
@@ -114,3 +114,15 @@ hold-pairs:
 	  $(PNR) $(FLOW_SCRIPTS)/hold_ends.tcl > $(PAIRS_DIR)/flow.log 2>&1 || { tail -20 $(PAIRS_DIR)/flow.log; exit 1; }
 	python3 scripts/hold_pairs.py $(PAIRS_DIR)/flow.tsv $(PAIRS_SIGNOFF) $(PAIRS_MARGIN) $(PAIRS_DIR)/pairs.tsv \
 	  | tee $(PAIRS_DIR)/pairs.txt
+
+# ENABLE SLACK
+# The slow-corner setup slack of the new gates' enables, of the paths that leave and enter their branches, of the
+# stall path and of the ports that feed enables, on the recovered layout's final database.
+ENABLE_DIR := $(LP_BUILD)/enables
+.PHONY: lp-enable-slack
+lp-enable-slack:
+	@mkdir -p $(ENABLE_DIR)
+	$(FLOW_ENV) DESIGN_BUILD=$(LP_BUILD) FLOW_GRADE_SETTINGS=$(LP_SETTINGS) ENABLE_LAYOUT=$(LP_FINAL) \
+	  ENABLE_OUT=$(ENABLE_DIR)/enables.tsv $(PNR) $(FLOW_SCRIPTS)/enable_slack.tcl > $(ENABLE_DIR)/enables.log 2>&1 \
+	  || { tail -20 $(ENABLE_DIR)/enables.log; exit 1; }
+	@column -t -s "$$(printf '\t')" $(ENABLE_DIR)/enables.tsv

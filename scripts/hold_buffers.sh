@@ -43,13 +43,25 @@ if [ "$count" -eq 0 ] && [ -z "$edits" ]; then
 fi
 
 # SESSIONS
-# One for each mode at the fast corner, side by side.
+# One for each mode at the fast corner, side by side. With HOLD_SESSION (a command that runs a flow script,
+# and the final layout's database in HOLD_LAYOUT_DB) each mode is timed as the flow's hold trim times it;
+# otherwise on the fast corner alone with the given SPEF.
+session=${HOLD_SESSION:-}
+if [ -n "$session" ]; then
+  [ -f "${HOLD_LAYOUT_DB:-}" ] || cannot_run "no layout database ${HOLD_LAYOUT_DB:-} for HOLD_SESSION"
+fi
 for mode in func shift; do
   sdc=$FUNC_SDC
   [ $mode = shift ] && sdc=$SHIFT_SDC
-  HOLD_THREADS=$threads HOLD_MODE=$mode HOLD_SDC="$sdc" HOLD_LAYOUT="$layout" HOLD_SPEF="$spef" \
-    HOLD_MACROS="$MACROS" HOLD_OUT="$out" HOLD_EDITS="$edits" HOLD_MARGIN_PS="$margin" PLATFORM_DIR="$PLATFORM_DIR" \
-    timeout 3600 $OPENROAD -no_splash -exit "$script_dir"/hold_buffers.tcl > "$out/$mode.log" 2>&1 &
+  if [ -n "$session" ]; then
+    env HOLD_THREADS=$threads HOLD_MODE=$mode HOLD_LAYOUT="$layout" HOLD_LAYOUT_DB="$HOLD_LAYOUT_DB" \
+      HOLD_MACROS="$MACROS" HOLD_OUT="$out" HOLD_EDITS="$edits" HOLD_MARGIN_PS="$margin" \
+      HOLD_SCRIPT="$script_dir"/hold_buffers.tcl timeout 3600 $session > "$out/$mode.log" 2>&1 &
+  else
+    HOLD_THREADS=$threads HOLD_MODE=$mode HOLD_SDC="$sdc" HOLD_LAYOUT="$layout" HOLD_SPEF="$spef" \
+      HOLD_MACROS="$MACROS" HOLD_OUT="$out" HOLD_EDITS="$edits" HOLD_MARGIN_PS="$margin" PLATFORM_DIR="$PLATFORM_DIR" \
+      timeout 3600 $OPENROAD -no_splash -exit "$script_dir"/hold_buffers.tcl > "$out/$mode.log" 2>&1 &
+  fi
 done
 wait
 for mode in func shift; do

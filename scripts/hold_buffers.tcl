@@ -88,13 +88,13 @@ foreach buffer $buffers {
   if {[llength $open]} {
     incr searched
     set hit 0
-    foreach path [find_timing_paths -path_delay min -to $open -endpoint_path_count $depth \
+    foreach path [find_timing_paths {*}$scene_args -path_delay min -to $open -endpoint_path_count $depth \
       -group_path_count [expr {$depth * [llength $open]}]] {
       incr hit [keep_worse $name $path]
     }
     if {!$hit && ![dict exists $found $name]} {
       incr through
-      foreach path [find_timing_paths -path_delay min -through $output -group_path_count 1] {
+      foreach path [find_timing_paths {*}$scene_args -path_delay min -through $output -group_path_count 1] {
         keep_worse $name $path
       }
     }

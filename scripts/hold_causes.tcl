@@ -3,28 +3,35 @@ set platform_dir $::env(PLATFORM_DIR)
 set out $::env(HOLD_OUT)
 file mkdir $out
 
-# LIBRARIES
-# The fast corner of every threshold flavour; the banks have their typical view alone.
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach flavor {R L SL} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-foreach macro $::env(HOLD_MACROS) {
-  read_lef $platform_dir/lef/$macro.lef
-}
-foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{RVT,LVT,SLVT}_FF_nldm_2*.lib*] {
-  read_liberty $lib
-}
-foreach macro $::env(HOLD_MACROS) {
-  read_liberty $platform_dir/lib/NLDM/$macro.lib
-}
+# A session of the flow's own has loaded the layout already, with both corners and the flow's extraction, and
+# names the scene of its mode; this session reads the fast corner alone with a SPEF.
+set scene_args {}
+if {[info exists ::hold_scene]} {
+  set scene_args [list -scenes $::hold_scene]
+} else {
+  # LIBRARIES
+  # The fast corner of every threshold flavour; the banks have their typical view alone.
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach flavor {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  foreach macro $::env(HOLD_MACROS) {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+  foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{RVT,LVT,SLVT}_FF_nldm_2*.lib*] {
+    read_liberty $lib
+  }
+  foreach macro $::env(HOLD_MACROS) {
+    read_liberty $platform_dir/lib/NLDM/$macro.lib
+  }
 
-# LAYOUT
-# The constraints propagate the clocks only where the tree is said to be built.
-read_def $::env(HOLD_LAYOUT)
-read_spef $::env(HOLD_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(HOLD_SDC)
+  # LAYOUT
+  # The constraints propagate the clocks only where the tree is said to be built.
+  read_def $::env(HOLD_LAYOUT)
+  read_spef $::env(HOLD_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(HOLD_SDC)
+}
 set mode $::env(HOLD_MODE)
 
 # BUFFERS AND THEIR ENDS
@@ -92,7 +99,7 @@ proc register_root {inst} {
 # Each step into a hold buffer's output is its cell delay; their sum is what the buffers add to the path.
 set table [open $out/ends_$mode.tsv w]
 puts $table "end\tclock\tslack_ps\thold_buffers\thold_delay_ps\tstart\tstart_root\tend_root"
-set paths [find_timing_paths -path_delay min -to [dict values $ends] -group_path_count 10000000 \
+set paths [find_timing_paths {*}$scene_args -path_delay min -to [dict values $ends] -group_path_count 10000000 \
   -endpoint_path_count 1]
 foreach path $paths {
   set end [get_property $path endpoint]

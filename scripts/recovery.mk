@@ -32,3 +32,13 @@ RECOVERY_ENV = OPENROAD="$(OPENROAD)" PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MAC
 .PHONY: recovery-report
 recovery-report:
 	@$(RECOVERY_ENV) scripts/recovery_report.sh $(RECOVERY_DIR)
+
+# IDLE FLOOR
+# The recovery report's power by clock-network level and register class, and each clock gate's open cycles in
+# the power check's runs. It reads the recovery report of the same layout.
+FLOOR_SOURCE ?= $(RECOVERY_SOURCE)
+FLOOR_DIR ?= $(RECOVERY_DIR)
+.PHONY: floor-report
+floor-report:
+	python3 scripts/floor_report.py --netlist $(FLOOR_SOURCE)/final/$(TOP).v --power $(FLOOR_DIR) \
+	  --saif $(FLOOR_SOURCE)/checks/power/run --out $(FLOOR_DIR)/floor.txt --gates $(FLOOR_DIR)/gates.tsv

@@ -23,16 +23,21 @@ HOLD_SPEF := $(VIEWS_DIR)/$(TOP)_fast.spef
 POWER_FIGURES := $(CHECKS_DIR)/power/run/figures.txt
 $(POWER_FIGURES): $(CHECKS_DIR)/power/result.txt
 
+# The need of each hold buffer is judged as the final stage's trim judges it, in a session of the flow with both
+# corners and its own extraction, so that the check and the trim read the same slack.
+HOLD_LAYOUT_DB := $(call stage_odb,final)
+HOLD_SESSION = $(FLOW_ENV) $(PNR) $(FLOW_SCRIPTS)/hold_session.tcl
 HOLD_ENV = OPENROAD="$(OPENROAD)" PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" FUNC_SDC=$(FUNC_SDC) \
   SHIFT_SDC=$(SHIFT_SDC) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) HOLD_BUFFERS_MAX=$(HOLD_BUFFERS_MAX) \
-  HOLD_THREADS=$(HOLD_THREADS)
+  HOLD_THREADS=$(HOLD_THREADS) HOLD_SESSION="$(HOLD_SESSION)" HOLD_LAYOUT_DB=$(HOLD_LAYOUT_DB)
 TARGETS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" TARGET_FULL_OWN_MW=$(TARGET_FULL_OWN_MW) \
   TARGET_FULL_REPORT_MW=$(TARGET_FULL_REPORT_MW) TARGET_QUARTER_PCT=$(TARGET_QUARTER_PCT) \
   IDLE_MAX_PCT=$(IDLE_MAX_PCT) TARGET_AREA_UM2=$(TARGET_AREA_UM2)
 
 # HOLD BUFFERS
-$(eval $(call stage_inputs,checks/hold,$(FINAL_DEF) $(HOLD_SPEF) $(FUNC_SDC) $(SHIFT_SDC) scripts/hold_causes.tcl \
-  $(wildcard scripts/hold_buffers.*),$(HOLD_MARGIN_PS) $(HOLD_BUFFERS_MAX)))
+$(eval $(call stage_inputs,checks/hold,$(FINAL_DEF) $(HOLD_LAYOUT_DB) $(HOLD_SPEF) $(FUNC_SDC) $(SHIFT_SDC) \
+  scripts/hold_causes.tcl $(wildcard scripts/hold_buffers.*) $(FLOW_SCRIPTS)/hold_session.tcl \
+  $(FLOW_COMMON),$(HOLD_MARGIN_PS) $(HOLD_BUFFERS_MAX)))
 $(CHECKS_DIR)/hold/result.txt: $(CHECKS_DIR)/hold/inputs.sha256
 	@$(HOLD_ENV) scripts/hold_buffers.sh $(FINAL_DEF) $(HOLD_SPEF) $(CHECKS_DIR)/hold/run $(keep_result)
 
