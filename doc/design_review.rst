@@ -766,6 +766,80 @@ run.
        gates: the flow's largest optimism on ends within 20 ps of the
        margin, plus 1 ps.
      - ``make hold-pairs`` on trial t2 (run r20)
+   * - F5
+     - The specification kept gated clocks out of the RTL because an
+       explicit gated clock raced its own enable in the simulator, and the
+       patch adds five without saying why that no longer holds.
+     - medium
+     - The Design section states the reason: the kit's gate latches its
+       enable while the clock is low, and every new enable comes from
+       registers of the cycle before. The simulator's port transfers equal
+       release 1.4's on every run, and sign-off's bench passes in Verilator.
+     - ``scripts/port_compare.sh``, sign-off's ``bench`` (runs r20, r21)
+   * - F6
+     - The plan's checks of the gates were not yet in the bench's runs: no
+       bad cases, no line that shows a checker ran, and the mutant and
+       gate-level checks not yet run on the patched RTL.
+     - medium
+     - ``lp/cm_gate_checks.sv`` prints a summary per gate and run, bad
+       cases in ``tests/cases/`` narrow and widen each enable and cut a
+       reset, and sign-off's ``mutants`` and ``gatesim`` run on the
+       recovered layout.
+     - ``scripts/gate_checks.sh``, sign-off (run r21)
+   * - F7
+     - The reset term of three enables comes from a reset synchronizer,
+       which asserts asynchronously, so a reset near a rising edge can
+       upset the gate's latch and put a runt pulse on its branch.
+     - low
+     - The registers clocked straight from those branches all have a
+       synchronous reset and are reset again in the reset cycles that
+       follow, and the registers without a reset sit behind leaf gates
+       whose enables are stable registers. No gate-level run with timing
+       checks asserts the reset in every quarter of the cycle (listed).
+     - argument only
+   * - F8
+     - The configuration gate's enable (``cd_valid_q & ~cd_render_q``)
+       also opened for dropped commands and for every cycle in which a
+       write waits in CD, and in scan capture it could differ from the leaf
+       gates for states that the decode never makes.
+     - low
+     - The enable is the write types in CD, ``cd_valid_q &
+       (cd_walk_write_q | cd_pic_write_q | cd_coef_q)``, still from
+       registers and a superset of every leaf enable.
+     - ``lp/cm_gate_checks.sv`` (run r21)
+   * - F9
+     - Other enables stay open longer than their registers need: the last
+       pixel held at TC, a credit owed while ``credit_ready`` is low, and
+       beats that the fill FIFO then drops.
+     - low
+     - Kept: the cost shows in the gates' open counts of the floor report.
+     - floor report (run r21)
+   * - F10
+     - The branches below the new gates launch 10 to 48 ps later, which
+       costs setup on the paths that leave them (tables into the lookup
+       registers, ring into the output register, tags into the stall
+       logic, words into the read side).
+     - medium
+     - ``make lp-enable-slack`` reports each branch's leaving and entering
+       paths, the stall path and the new enables at the slow corner. The
+       fill words cross with a bound that leaves out clock latency, so the
+       report gives their clock arrival beside the write pointer's: the
+       words lag by about 54 ps, against the two compute edges that the
+       pointer needs to cross.
+     - enable-slack report (runs r20, r21), sign-off ``slack``
+   * - F11
+     - More hold repair on the first layout with the new gates, and the
+       4 ps margin not derived again.
+     - low
+     - Derived on trial t2 (8.3 ps) before the recorded layout.
+     - ``make hold-pairs`` (run r20)
+   * - F12
+     - The wrapper fixes the smallest integrated gate, which the tree's
+       cells must then drive from.
+     - low
+     - The tree builder buffers behind each gate; sign-off's clock slew
+       check covers the registers.
+     - sign-off ``clocks`` (runs r20, r21)
 
 The review of the grade's timing plan also worked these cases on the layout
 of run r10, and they held:

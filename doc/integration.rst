@@ -398,3 +398,52 @@ layout:
 - The smallest hold margins lie on the banks' input pins, whose timing
   rests on the banks' typical view (see the specification's recovery
   section).
+
+Release 1.5: gates ahead of the leaf gates
+------------------------------------------
+
+Release 1.5 is the recovered layout with five clock gates ahead of the leaf
+gates, in the same outline, pins and abstract. Its views and spare-cell
+list replace release 1.4's in ``views/lp/``; release 1.4's stay buildable
+from tag ``v1.4``. The ports, their timing budgets and every transfer's
+cycle are release 1.4's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Branch below it
+   * - ``u_coeff.u_table_gate.u_gate``
+     - ``clk``
+     - coefficient tables and their written bits
+   * - ``u_tiledir.u_slot_gate.u_gate``
+     - ``clk``
+     - tile directory tags, render numbers and slot state
+   * - ``u_cmd.u_config_gate.u_gate``
+     - ``clk``
+     - configuration registers and the coefficient write's fields
+   * - ``u_outq.u_ring_gate.u_gate``
+     - ``clk``
+     - output queue ring
+   * - ``u_fill.u_word_gate.u_gate``
+     - ``fclk``
+     - fill FIFO words
+
+Each is an ``ICGx1`` cell with its test enable on ``scan_en``, placed at
+the centre of the registers below it, and the tree is built through it.
+Registers below one of these gates are clocked later than their
+neighbours on the ungated tree by the gate and its branch.
+
+- A fix in metal that adds a register to one of these branches must hang
+  a spare flop on a leaf of that branch (a buffer below the gate), not on
+  the ungated tree, and must keep the gate's enable a superset of the
+  new register's load condition. A register added elsewhere hangs on a
+  leaf of the tree of its neighbours.
+- The gates' enables come from registers of the cycle before. A fix that
+  makes an enable depend on a port, a synchronizer output or the tag
+  compare in the same cycle takes time from a path that starts
+  earlier than the leaf gates' (the gate's clock arrives 130 to 250 ps
+  before the registers').
+- Scan shift opens every gate through ``scan_en``, so the chains and the
+  capture mask are as in release 1.4.

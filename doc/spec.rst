@@ -64,11 +64,18 @@ Every figure below is for ``HTAPS = 4``.
      - ``cm_clock_gate``, ``cm_clock_mux``, ``cm_sync``, ``cm_reset_sync``,
        ``cm_bank_ram``. No kit cell is instantiated outside a wrapper.
 
-Clock gates are not instantiated in the RTL. Registers are written with
-enables (stage valid bits and write enables), and synthesis inserts the
-clock gates from them. We keep gated clocks out of the RTL because an
-explicit gated clock races against its own enable in the cycle-based
-simulator that runs the testbench.
+Clock gates are not instantiated in the RTL of releases 1.0 to 1.4.
+Registers are written with enables (stage valid bits and write enables),
+and synthesis inserts the clock gates from them. We kept gated clocks out
+of the RTL because an explicit gated clock races against its own enable in
+the cycle-based simulator that runs the testbench. Release 1.5's recovered
+layout puts five gates of the wrapper ``cm_clock_gate`` ahead of the leaf
+gates. The wrapper holds the kit's integrated gate, whose latch takes the
+enable while the clock is low, and each enable comes from registers of the
+cycle before, so no enable changes on the edge that it gates. On that RTL
+the simulator gives every port transfer of the bench's runs in the cycle
+of release 1.4's RTL, and sign-off's bench passes in Verilator (section
+"Release 1.5: the idle floor").
 
 Pipeline and latency
 ====================
@@ -1673,7 +1680,8 @@ still reaches them through the open gate.
    * - ``u_cmd.u_config_gate``
      - configuration registers and the coefficient write's fields (298
        flops, 10 gates)
-     - ``rst | (cd_valid_q & ~cd_render_q)``
+     - ``rst | (cd_valid_q & (cd_walk_write_q | cd_pic_write_q |
+       cd_coef_q))``
      - 0.02/0.02/0.02 and 0.03/0.03/0.03
    * - ``u_outq.u_ring_gate``
      - the ring (304 flops, 19 gates)

@@ -36,7 +36,7 @@ ifeq ($(DESIGN_BUILD),build/$(TOP))
 # copy's sources.
 $(ECO_RTL_FILES) $(ECO_BENCH_FILES): $(ECO_SRC)/design.json ;
 $(eval $(call stage_inputs,src,$(ECO_SRC)/design.json $(ECO_RTL_FILES) $(ECO_BENCH_FILES) $(LP_RTL_PATCHES) \
-  $(LP_CHECKS_SV) flow/lp.mk,,$(LP_BUILD)))
+  $(LP_CHECKS_SV),$(LP_RTL_LIST) $(LP_BENCH_LIST),$(LP_BUILD)))
 $(LP_DESIGN): $(LP_BUILD)/src/inputs.sha256
 	rm -rf $(LP_SRC)/rtl $(LP_SRC)/tb
 	cd $(ECO_SRC) && cp --parents $(RTL_FILES) $(BENCH_FILES) $(abspath $(LP_SRC))/

@@ -4,8 +4,10 @@ set pin_abstract views/carmanah_mas.lef
 
 # HOLD
 # Hold is repaired once, on the final layout's extracted wires, with the margin that covers the flow's optimism
-# against sign-off at the fast corner. The kit's delay cells give more delay per cell than buffers.
-set hold_margin 4
+# against sign-off at the fast corner, plus 1 ps for the hold goal. The kit's delay cells give more delay per
+# cell than buffers. On the first layout with the gates ahead of the leaf gates the flow read up to 7.27 ps more
+# than sign-off on the ends within 20 ps of the margin (bank 3's write data), so the margin is 8.3 ps.
+set hold_margin 8.3
 set hold_repair_stages {final}
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
@@ -27,9 +29,10 @@ set upper_gate_pattern {u_*.u_*_gate.u_gate}
 
 # FINAL REPAIR
 # Sign-off read setup 6.5 ps better than the flow's extraction on release 1.1; 25 ps keeps the goal of 26.7 ps.
-# Hold buffers whose end keeps 1 ps beyond the margin without them are taken out after the repair.
+# Hold buffers whose end keeps the margin without them are taken out after the repair. The hold-buffer check
+# times the layout as the trim does, so a guard would leave buffers that the check finds not needed.
 set final_setup_margin 25
-set hold_trim_guard 1
+set hold_trim_guard 0
 
 # SPARE CELLS
 # Groups stand on a grid over the rows, at the finer pitch where the named cells nearest a point belong mostly

@@ -21,7 +21,9 @@ cannot_run() {
 for name in OPENROAD PLATFORM_DIR MACROS FUNC_SDC SHIFT_SDC; do
   [ -n "${!name:-}" ] || cannot_run "$name not set"
 done
-for file in "$layout" "$spef" "$FUNC_SDC" "$SHIFT_SDC" $edits; do
+# A flow session extracts the wires itself and reads no SPEF.
+[ -n "${HOLD_SESSION:-}" ] || [ -f "$spef" ] || cannot_run "no file $spef"
+for file in "$layout" "$FUNC_SDC" "$SHIFT_SDC" $edits; do
   [ -f "$file" ] || cannot_run "no file $file"
 done
 case $layout in
@@ -56,7 +58,7 @@ for mode in func shift; do
   if [ -n "$session" ]; then
     env HOLD_THREADS=$threads HOLD_MODE=$mode HOLD_LAYOUT="$layout" HOLD_LAYOUT_DB="$HOLD_LAYOUT_DB" \
       HOLD_MACROS="$MACROS" HOLD_OUT="$out" HOLD_EDITS="$edits" HOLD_MARGIN_PS="$margin" \
-      HOLD_SCRIPT="$script_dir"/hold_buffers.tcl timeout 3600 $session > "$out/$mode.log" 2>&1 &
+      HOLD_SCRIPT="$script_dir"/hold_buffers.tcl timeout 3600 env $session > "$out/$mode.log" 2>&1 &
   else
     HOLD_THREADS=$threads HOLD_MODE=$mode HOLD_SDC="$sdc" HOLD_LAYOUT="$layout" HOLD_SPEF="$spef" \
       HOLD_MACROS="$MACROS" HOLD_OUT="$out" HOLD_EDITS="$edits" HOLD_MARGIN_PS="$margin" PLATFORM_DIR="$PLATFORM_DIR" \

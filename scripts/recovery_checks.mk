@@ -19,6 +19,11 @@ TARGET_FULL_REPORT_MW := 14.70
 TARGET_QUARTER_PCT := 37.0
 TARGET_AREA_UM2 := 6574
 
+# Release 1.5 lowers the idle floor and may let full load rise by 1% over release 1.4's figures of run r18 (14.67
+# and 15.31 mW), a ceiling beside the goals above.
+CEILING_FULL_OWN_MW := 14.82
+CEILING_FULL_REPORT_MW := 15.46
+
 HOLD_SPEF := $(VIEWS_DIR)/$(TOP)_fast.spef
 POWER_FIGURES := $(CHECKS_DIR)/power/run/figures.txt
 $(POWER_FIGURES): $(CHECKS_DIR)/power/result.txt
@@ -32,7 +37,8 @@ HOLD_ENV = OPENROAD="$(OPENROAD)" PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)
   HOLD_THREADS=$(HOLD_THREADS) HOLD_SESSION="$(HOLD_SESSION)" HOLD_LAYOUT_DB=$(HOLD_LAYOUT_DB)
 TARGETS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" TARGET_FULL_OWN_MW=$(TARGET_FULL_OWN_MW) \
   TARGET_FULL_REPORT_MW=$(TARGET_FULL_REPORT_MW) TARGET_QUARTER_PCT=$(TARGET_QUARTER_PCT) \
-  IDLE_MAX_PCT=$(IDLE_MAX_PCT) TARGET_AREA_UM2=$(TARGET_AREA_UM2)
+  IDLE_MAX_PCT=$(IDLE_MAX_PCT) TARGET_AREA_UM2=$(TARGET_AREA_UM2) CEILING_FULL_OWN_MW=$(CEILING_FULL_OWN_MW) \
+  CEILING_FULL_REPORT_MW=$(CEILING_FULL_REPORT_MW)
 
 # HOLD BUFFERS
 $(eval $(call stage_inputs,checks/hold,$(FINAL_DEF) $(HOLD_LAYOUT_DB) $(HOLD_SPEF) $(FUNC_SDC) $(SHIFT_SDC) \
@@ -44,7 +50,8 @@ $(CHECKS_DIR)/hold/result.txt: $(CHECKS_DIR)/hold/inputs.sha256
 # POWER AND AREA
 $(eval $(call stage_inputs,checks/targets,$(POWER_FIGURES) $(VIEWS_POWER) $(FINAL_DEF) \
   $(wildcard scripts/recovery_targets.*) flow/scripts/unit_picture.py,$(TARGET_FULL_OWN_MW) \
-  $(TARGET_FULL_REPORT_MW) $(TARGET_QUARTER_PCT) $(IDLE_MAX_PCT) $(TARGET_AREA_UM2)))
+  $(TARGET_FULL_REPORT_MW) $(TARGET_QUARTER_PCT) $(IDLE_MAX_PCT) $(TARGET_AREA_UM2) $(CEILING_FULL_OWN_MW) \
+  $(CEILING_FULL_REPORT_MW)))
 $(CHECKS_DIR)/targets/result.txt: $(CHECKS_DIR)/targets/inputs.sha256
 	@$(TARGETS_ENV) scripts/recovery_targets.sh $(CHECKS_DIR)/targets/run $(POWER_FIGURES) $(VIEWS_POWER) \
 	  $(FINAL_DEF) $(keep_result)

@@ -9,7 +9,8 @@ from unit_picture import PHYSICAL, read_sizes  # noqa: E402
 RUNS = ("idle", "quarter", "workload")
 SOURCES = ("own", "extracted")
 ANNOTATION_MIN_PCT = 95.0
-LIMITS = ("TARGET_FULL_OWN_MW", "TARGET_FULL_REPORT_MW", "TARGET_QUARTER_PCT", "IDLE_MAX_PCT", "TARGET_AREA_UM2")
+LIMITS = ("TARGET_FULL_OWN_MW", "TARGET_FULL_REPORT_MW", "TARGET_QUARTER_PCT", "IDLE_MAX_PCT", "TARGET_AREA_UM2",
+          "CEILING_FULL_OWN_MW", "CEILING_FULL_REPORT_MW")
 
 
 def cannot_run(message):
@@ -161,6 +162,11 @@ def main():
     quarter_max = limits["TARGET_QUARTER_PCT"]
     idle_max = limits["IDLE_MAX_PCT"]
     area_max = limits["TARGET_AREA_UM2"]
+    ceiling_own, ceiling_report = limits["CEILING_FULL_OWN_MW"], limits["CEILING_FULL_REPORT_MW"]
+    if full_own > ceiling_own[1]:
+        missed.append(f"full load own {full_own:.4f} mW over the ceiling {ceiling_own[0]}")
+    if full_report > ceiling_report[1]:
+        missed.append(f"full load extracted {full_report:.3f} mW over the ceiling {ceiling_report[0]}")
     if full_own > full_own_max[1]:
         missed.append(f"full load own {full_own:.4f} mW over {full_own_max[0]}")
     if full_report > full_report_max[1]:
@@ -175,8 +181,9 @@ def main():
         missed.append(f"area {area:.1f} um2 over {area_max[0]}")
 
     verdict = "FAIL" if missed else "PASS"
-    line = (f"recovery_targets: {verdict} full load {full_own:.2f} mW own (at most {full_own_max[0]}), "
-            f"{full_report:.2f} mW extracted (at most {full_report_max[0]}); "
+    line = (f"recovery_targets: {verdict} full load {full_own:.2f} mW own (at most {full_own_max[0]}, ceiling "
+            f"{ceiling_own[0]}), {full_report:.2f} mW extracted (at most {full_report_max[0]}, ceiling "
+            f"{ceiling_report[0]}); "
             f"quarter {share['own', 'quarter']:.1f}% own, {share['extracted', 'quarter']:.1f}% extracted "
             f"(at most {quarter_max[0]}%); idle {share['own', 'idle']:.1f}% own, {share['extracted', 'idle']:.1f}% "
             f"extracted (at most {idle_max[0]}%); area {area:.1f} um2 without {spares} spare cells "

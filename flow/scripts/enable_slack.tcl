@@ -60,4 +60,24 @@ foreach port {cmd_valid fill_tvalid out_ready} {
   puts $out [join [list port $port {*}[worst -from [get_ports $port]]] \t]
   puts $out [join [list port "$port to the clock gates" {*}[worst -from [get_ports $port] -to $enables]] \t]
 }
+# CROSSING WORDS
+# The fill FIFO's words are bounded to the read side without their clock latency; their launch clock must not
+# lag the write pointer's by more than the two compute edges that the pointer needs to cross.
+proc clock_arrival {cell} {
+  set path [lindex [find_timing_paths -scenes slow -path_delay max -from $cell -group_path_count 1] 0]
+  if {$path eq ""} {
+    return ""
+  }
+  format %.1f [get_property [lindex [get_property $path points] 0] arrival]
+}
+foreach {kind pattern} {words u_fill.fifo_q* pointer u_fill.write_gray_q*} {
+  set latest ""
+  foreach cell [get_cells -filter "is_sequential" $pattern] {
+    set arrival [clock_arrival $cell]
+    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  puts $out [join [list clock_arrival "$kind $pattern" $latest "" ""] \t]
+}
 close $out

@@ -55,7 +55,10 @@ if {$hold_trim_guard ne {}} {
           set worst $spare
         }
       }
-      if {$worst ne {} && $worst >= $hold_margin + $hold_trim_guard} {
+      # A buffer on no hold path at the fast corner in either mode serves no end that the flow times.
+      if {$worst eq {}} {
+        lappend candidates [list $buffer 1e9]
+      } elseif {$worst >= $hold_margin + $hold_trim_guard} {
         lappend candidates [list $buffer $worst]
       }
     }
