@@ -126,3 +126,19 @@ lp-enable-slack:
 	  ENABLE_OUT=$(ENABLE_DIR)/enables.tsv $(PNR) $(FLOW_SCRIPTS)/enable_slack.tcl > $(ENABLE_DIR)/enables.log 2>&1 \
 	  || { tail -20 $(ENABLE_DIR)/enables.log; exit 1; }
 	@column -t -s "$$(printf '\t')" $(ENABLE_DIR)/enables.tsv
+
+# PORT TRANSFERS
+# Every port transfer of the bench's runs, seed by seed, and of a directed case after a long idle time, on the
+# recovered layout's RTL against release 1.4's (release 1.1's patched RTL); a patch that moves one transfer by a
+# cycle must make the comparison fail.
+PORT_COMPARE_ENV = SIM_RUN="$(SIM_RUN)" SIM_LIST="$(SIM_LIST)" SIM_TOP="$(SIM_TOP)" SIM_MODELS="$(SIM_MODELS)" \
+  PERIOD_NS=$(PERIOD_NS) BENCH_TOP=$(BENCH_TOP) BENCH_FILES="$(ECO_BENCH_FILES)" RTL_FILES="$(LP_RTL_FILES)" \
+  OLD_RTL_FILES="$(ECO_RTL_FILES)" PORT_DIR=$(LP_BUILD)/port_compare
+.PHONY: lp-port-compare lp-port-compare-cases
+lp-port-compare: $(LP_DESIGN) $(SIM_MODELS)
+	@$(PORT_COMPARE_ENV) scripts/port_compare.sh
+
+lp-port-compare-cases: $(LP_DESIGN) $(SIM_MODELS)
+	@$(PORT_COMPARE_ENV) PORT_RTL_PATCH=tests/cases/port_moved_transfer.patch scripts/port_compare.sh; \
+	status=$$?; if [ $$status -ne 1 ]; then echo "port_moved_transfer.patch: exit $$status, must fail (exit 1)"; exit 1; fi; \
+	echo "port_moved_transfer.patch: refused"
