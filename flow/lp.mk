@@ -142,3 +142,15 @@ lp-port-compare-cases: $(LP_DESIGN) $(SIM_MODELS)
 	@$(PORT_COMPARE_ENV) PORT_RTL_PATCH=tests/cases/port_moved_transfer.patch scripts/port_compare.sh; \
 	status=$$?; if [ $$status -ne 1 ]; then echo "port_moved_transfer.patch: exit $$status, must fail (exit 1)"; exit 1; fi; \
 	echo "port_moved_transfer.patch: refused"
+
+# GATE CHECKS
+# The checks of the gates ahead of the leaf gates on every bench run of the recovered layout's RTL, and their bad
+# cases, each of which must fail on the checks' own message.
+GATE_CHECKS_ENV = SIM_RUN="$(SIM_RUN)" SIM_LIST="$(SIM_LIST)" SIM_TOP="$(SIM_TOP)" SIM_MODELS="$(SIM_MODELS)" \
+  PERIOD_NS=$(PERIOD_NS) BENCH_TOP=$(BENCH_TOP) BENCH_FILES="$(LP_BENCH_FILES)" RTL_FILES="$(LP_RTL_FILES)"
+.PHONY: lp-gate-checks lp-gate-checks-cases
+lp-gate-checks: $(LP_DESIGN) $(SIM_MODELS)
+	@$(GATE_CHECKS_ENV) scripts/gate_checks.sh $(LP_BUILD)/gate_checks
+
+lp-gate-checks-cases: $(LP_DESIGN) $(SIM_MODELS)
+	@$(GATE_CHECKS_ENV) CASES=1 scripts/gate_checks.sh $(LP_BUILD)/gate_checks_cases

@@ -1,9 +1,5 @@
 // Checks of the clock gates ahead of the leaf gates (release 1.5), bound into the bench's runs.
 
-// Every checker samples the module's own registers at the ungated edge, before they update, and keeps what an
-// ungated copy of the gated registers would load. The gated clock's rising edges are counted with a nonblocking
-// update, so the count read at an ungated edge covers the edges before it and never the one in the same step.
-
 // COEFFICIENT TABLES
 module cm_table_gate_check #(
   parameter int HTAPS = 4
@@ -30,15 +26,16 @@ module cm_table_gate_check #(
   logic [31:0]         horz_written_expect;
   logic                hold_last;
   logic                reset_last;
-  int unsigned         pulses;
-  int unsigned         pulses_seen;
-  longint              cycles;
-  longint              compared;
-  longint              loads;
-  longint              hold_cycles;
-  longint              reset_cycles;
-  longint              reset_loaded;
-  longint              errors;
+  int unsigned         pulses = 0;
+  int unsigned         pulses_seen = 0;
+  bit                  started = 1'b0;
+  longint              cycles = 0;
+  longint              compared = 0;
+  longint              loads = 0;
+  longint              hold_cycles = 0;
+  longint              reset_cycles = 0;
+  longint              reset_loaded = 0;
+  longint              errors = 0;
 
   function automatic void complain(string register, string text);
     errors++;
@@ -46,8 +43,12 @@ module cm_table_gate_check #(
       $error("gate check FAIL %s %s: %s", GATE, register, text);
   endfunction
 
+  // Gated edges are counted with a nonblocking update, so the count read at an ungated edge covers the edges
+  // before it and never the one in the same time step.
   always @(posedge gated_clk) pulses <= pulses + 1;
 
+  // Each edge compares the registers with the copy from the edge before. Nothing is compared on the first edge,
+  // because Verilator starts the copy at random values.
   always @(posedge clk) begin
     bit pulsed;
     bit checked;
@@ -58,7 +59,7 @@ module cm_table_gate_check #(
     // ENABLE OFF
     pulsed = pulses != pulses_seen;
     pulses_seen = pulses;
-    if (hold_last === 1'b1) begin
+    if (started && hold_last === 1'b1) begin
       hold_cycles++;
       if (pulsed)
         complain("enable", "the gated clock pulsed after a cycle with coef_write and rst low");
@@ -66,7 +67,7 @@ module cm_table_gate_check #(
     hold_last = ~coef_write & ~rst;
 
     // RESET
-    if (reset_last === 1'b1) begin
+    if (started && reset_last === 1'b1) begin
       reset_cycles++;
       if (vert_written !== '0)
         complain("vert_written", $sformatf("%h one cycle after rst, expected 0", vert_written));
@@ -80,25 +81,25 @@ module cm_table_gate_check #(
     // UNGATED COPY
     checked = 0;
     for (int phase = 0; phase < 32; phase++) begin
-      if (!$isunknown(vert_expect[phase])) begin
+      if (started && !$isunknown(vert_expect[phase])) begin
         checked = 1;
         if (vert_table[phase] !== vert_expect[phase])
           complain($sformatf("vert_table[%0d]", phase),
                    $sformatf("%h, an ungated register holds %h", vert_table[phase], vert_expect[phase]));
       end
-      if (!$isunknown(horz_expect[phase])) begin
+      if (started && !$isunknown(horz_expect[phase])) begin
         checked = 1;
         if (horz_table[phase] !== horz_expect[phase])
           complain($sformatf("horz_table[%0d]", phase),
                    $sformatf("%h, an ungated register holds %h", horz_table[phase], horz_expect[phase]));
       end
     end
-    if (!$isunknown(vert_written_expect)) begin
+    if (started && !$isunknown(vert_written_expect)) begin
       checked = 1;
       if (vert_written !== vert_written_expect)
         complain("vert_written", $sformatf("%h, an ungated register holds %h", vert_written, vert_written_expect));
     end
-    if (!$isunknown(horz_written_expect)) begin
+    if (started && !$isunknown(horz_written_expect)) begin
       checked = 1;
       if (horz_written !== horz_written_expect)
         complain("horz_written", $sformatf("%h, an ungated register holds %h", horz_written, horz_written_expect));
@@ -119,11 +120,17 @@ module cm_table_gate_check #(
     horz_written_expect = rst ? '0 : (coef_write && coef_axis) ? horz_written | (32'd1 << coef_phase) : horz_written;
     if (changes || vert_written_expect !== vert_written || horz_written_expect !== horz_written)
       loads++;
+    started = 1'b1;
   end
 
-  final
-    $display("gate check %s: %0d cycles, %0d compared, %0d loads, %0d gated pulses, %0d hold cycles, %0d comp reset cycles (%0d loaded), 0 fabric reset cycles (0 loaded), %0d errors",
-             GATE, cycles, compared, loads, pulses, hold_cycles, reset_cycles, reset_loaded, errors);
+  final begin
+    string counts;
+
+    counts = $sformatf("%0d cycles, %0d compared, %0d loads, %0d gated pulses, %0d hold cycles", cycles, compared,
+                       loads, pulses, hold_cycles);
+    $display("gate check %s: %s, %0d comp reset cycles (%0d loaded), 0 fabric reset cycles (0 loaded), %0d errors",
+             GATE, counts, reset_cycles, reset_loaded, errors);
+  end
 
 endmodule
 
@@ -173,17 +180,18 @@ module cm_slot_gate_check (
   logic        hold_last;
   logic        clear_last;
   logic        comp_last;
-  int unsigned pulses;
-  int unsigned pulses_seen;
-  longint      cycles;
-  longint      compared;
-  longint      loads;
-  longint      hold_cycles;
-  longint      comp_cycles;
-  longint      comp_loaded;
-  longint      fabric_cycles;
-  longint      fabric_loaded;
-  longint      errors;
+  int unsigned pulses = 0;
+  int unsigned pulses_seen = 0;
+  bit          started = 1'b0;
+  longint      cycles = 0;
+  longint      compared = 0;
+  longint      loads = 0;
+  longint      hold_cycles = 0;
+  longint      comp_cycles = 0;
+  longint      comp_loaded = 0;
+  longint      fabric_cycles = 0;
+  longint      fabric_loaded = 0;
+  longint      errors = 0;
 
   function automatic void complain(string register, string text);
     errors++;
@@ -193,7 +201,7 @@ module cm_slot_gate_check (
 
   // Compare one register with its ungated copy, skipped while the copy is unknown
   function automatic bit compare(string register, logic [15:0] actual, logic [15:0] expected);
-    if ($isunknown(expected))
+    if (!started || $isunknown(expected))
       return 0;
     if (actual !== expected)
       complain(register, $sformatf("%h, an ungated register holds %h", actual, expected));
@@ -205,6 +213,7 @@ module cm_slot_gate_check (
   always @(posedge clk) begin
     bit   pulsed;
     bit   checked;
+    bit   tags_change;
     logic clear;
     logic slot_loaded;
 
@@ -214,17 +223,18 @@ module cm_slot_gate_check (
     // ENABLE OFF
     pulsed = pulses != pulses_seen;
     pulses_seen = pulses;
-    if (hold_last === 1'b1) begin
+    if (started && hold_last === 1'b1) begin
       hold_cycles++;
       if (pulsed)
-        complain("enable", "the gated clock pulsed after a cycle with no reset, last pixel at TC, retired or owed slot, fill done or fill abort");
+        complain("enable", {"the gated clock pulsed after a cycle with no reset, last pixel at TC, retired or owed",
+                            " slot, fill done or fill abort"});
     end
     hold_last = ~(clear | tc_last | (|retired_q) | fill_done | fill_abort | (|pending_q));
     if (retire === 1'b1 && tc_last !== 1'b1)
       complain("tc_last", "low while retire is high");
 
     // RESET
-    if (clear_last === 1'b1) begin
+    if (started && clear_last === 1'b1) begin
       if (valid_q !== '0)
         complain("valid_q", $sformatf("%h one cycle after a reset, expected 0", valid_q));
       if (pending_q !== '0)
@@ -232,7 +242,7 @@ module cm_slot_gate_check (
       if (retired_q !== '0)
         complain("retired_q", $sformatf("%h one cycle after a reset, expected 0", retired_q));
     end
-    if (comp_last === 1'b1) begin
+    if (started && comp_last === 1'b1) begin
       if (oldest_q !== 8'd0)
         complain("oldest_q", $sformatf("%0d one cycle after comp_rst_c, expected 0", oldest_q));
       if (finished_q !== 8'd255)
@@ -277,20 +287,29 @@ module cm_slot_gate_check (
     oldest_expect = comp_rst_c ? 8'd0 : retire ? next_q : oldest_q;
     finished_expect = comp_rst_c ? 8'd255 : retire ? oldest_q : finished_q;
     next_expect = comp_rst_c ? 8'd1 : retire ? next_q + 8'd1 : next_q;
+    tags_change = 0;
     for (int slot = 0; slot < 16; slot++) begin
       tag_tx_expect[slot] = fill_select[slot] ? fill_done_tx : tag_tx_q[slot];
       tag_ty_expect[slot] = fill_select[slot] ? fill_done_ty : tag_ty_q[slot];
       retire_expect[slot] = fill_select[slot] ? fill_done_retire : retire_q[slot];
+      if (tag_tx_expect[slot] !== tag_tx_q[slot] || tag_ty_expect[slot] !== tag_ty_q[slot]
+          || retire_expect[slot] !== retire_q[slot])
+        tags_change = 1;
     end
     if (valid_expect !== valid_q || pending_expect !== pending_q || retired_expect !== retired_q
-        || oldest_expect !== oldest_q || (fill_select & ~fill_select) !== '0 || fill_select != '0)
+        || oldest_expect !== oldest_q || finished_expect !== finished_q || next_expect !== next_q || tags_change)
       loads++;
+    started = 1'b1;
   end
 
-  final
-    $display("gate check %s: %0d cycles, %0d compared, %0d loads, %0d gated pulses, %0d hold cycles, %0d comp reset cycles (%0d loaded), %0d fabric reset cycles (%0d loaded), %0d errors",
-             GATE, cycles, compared, loads, pulses, hold_cycles, comp_cycles, comp_loaded, fabric_cycles,
-             fabric_loaded, errors);
+  final begin
+    string counts;
+
+    counts = $sformatf("%0d cycles, %0d compared, %0d loads, %0d gated pulses, %0d hold cycles", cycles, compared,
+                       loads, pulses, hold_cycles);
+    $display("gate check %s: %s, %0d comp reset cycles (%0d loaded), %0d fabric reset cycles (%0d loaded), %0d errors",
+             GATE, counts, comp_cycles, comp_loaded, fabric_cycles, fabric_loaded, errors);
+  end
 
 endmodule
 
@@ -315,7 +334,9 @@ module cm_config_gate_check (
   input logic        gated_clk,
   input logic        rst,
   input logic        cd_valid_q,
-  input logic        cd_render_q,
+  input logic        cd_walk_write_q,
+  input logic        cd_pic_write_q,
+  input logic        cd_coef_q,
   input logic        walk_write_en,
   input logic        pic_write_en,
   input logic        coef_en,
@@ -357,19 +378,16 @@ module cm_config_gate_check (
   logic [39:0] expect_value [REGISTERS];
   logic        hold_last;
   logic        reset_last;
-  int unsigned pulses;
-  int unsigned pulses_seen;
-  longint      cycles;
-  longint      compared;
-  longint      loads;
-  longint      hold_cycles;
-  longint      reset_cycles;
-  longint      reset_loaded;
-  longint      errors;
-
-  initial
-    for (int index = 0; index < REGISTERS; index++)
-      expect_value[index] = 'x;
+  int unsigned pulses = 0;
+  int unsigned pulses_seen = 0;
+  bit          started = 1'b0;
+  longint      cycles = 0;
+  longint      compared = 0;
+  longint      loads = 0;
+  longint      hold_cycles = 0;
+  longint      reset_cycles = 0;
+  longint      reset_loaded = 0;
+  longint      errors = 0;
 
   function automatic void complain(string register, string text);
     errors++;
@@ -409,19 +427,19 @@ module cm_config_gate_check (
     // ENABLE OFF
     pulsed = pulses != pulses_seen;
     pulses_seen = pulses;
-    if (hold_last === 1'b1) begin
+    if (started && hold_last === 1'b1) begin
       hold_cycles++;
       if (pulsed)
-        complain("enable", "the gated clock pulsed after a cycle outside reset with a render or nothing in CD");
+        complain("enable", "the gated clock pulsed after a cycle outside reset without a write in CD");
     end
-    hold_last = ~rst & ~(cd_valid_q & ~cd_render_q);
+    hold_last = ~rst & ~(cd_valid_q & (cd_walk_write_q | cd_pic_write_q | cd_coef_q));
 
     // RESET
     loaded = 0;
-    if (reset_last === 1'b1)
+    if (started && reset_last === 1'b1)
       reset_cycles++;
     for (int index = 0; index < RESETS; index++) begin
-      if (reset_last === 1'b1 && actual[index] !== RESET_VALUE[index])
+      if (started && reset_last === 1'b1 && actual[index] !== RESET_VALUE[index])
         complain(NAMES[index], $sformatf("%h one cycle after rst, expected %h", actual[index], RESET_VALUE[index]));
       if (actual[index] != RESET_VALUE[index])
         loaded = 1;
@@ -433,7 +451,7 @@ module cm_config_gate_check (
     // UNGATED COPY
     checked = 0;
     for (int index = 0; index < REGISTERS; index++) begin
-      if (!$isunknown(expect_value[index])) begin
+      if (started && !$isunknown(expect_value[index])) begin
         checked = 1;
         if (actual[index] !== expect_value[index])
           complain(NAMES[index], $sformatf("%h, an ungated register holds %h", actual[index], expect_value[index]));
@@ -456,11 +474,17 @@ module cm_config_gate_check (
     end
     if (changes)
       loads++;
+    started = 1'b1;
   end
 
-  final
-    $display("gate check %s: %0d cycles, %0d compared, %0d loads, %0d gated pulses, %0d hold cycles, %0d comp reset cycles (%0d loaded), 0 fabric reset cycles (0 loaded), %0d errors",
-             GATE, cycles, compared, loads, pulses, hold_cycles, reset_cycles, reset_loaded, errors);
+  final begin
+    string counts;
+
+    counts = $sformatf("%0d cycles, %0d compared, %0d loads, %0d gated pulses, %0d hold cycles", cycles, compared,
+                       loads, pulses, hold_cycles);
+    $display("gate check %s: %s, %0d comp reset cycles (%0d loaded), 0 fabric reset cycles (0 loaded), %0d errors",
+             GATE, counts, reset_cycles, reset_loaded, errors);
+  end
 
 endmodule
 
@@ -483,13 +507,14 @@ module cm_ring_gate_check #(
 
   logic [15:0] ring_expect [ENTRIES];
   logic        hold_last;
-  int unsigned pulses;
-  int unsigned pulses_seen;
-  longint      cycles;
-  longint      compared;
-  longint      loads;
-  longint      hold_cycles;
-  longint      errors;
+  int unsigned pulses = 0;
+  int unsigned pulses_seen = 0;
+  bit          started = 1'b0;
+  longint      cycles = 0;
+  longint      compared = 0;
+  longint      loads = 0;
+  longint      hold_cycles = 0;
+  longint      errors = 0;
 
   function automatic void complain(string register, string text);
     errors++;
@@ -509,7 +534,7 @@ module cm_ring_gate_check #(
     // ENABLE OFF
     pulsed = pulses != pulses_seen;
     pulses_seen = pulses;
-    if (hold_last === 1'b1) begin
+    if (started && hold_last === 1'b1) begin
       hold_cycles++;
       if (pulsed)
         complain("enable", "the gated clock pulsed after a cycle with h2_valid low");
@@ -519,7 +544,7 @@ module cm_ring_gate_check #(
     // UNGATED COPY
     checked = 0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (!$isunknown(ring_expect[entry])) begin
+      if (started && !$isunknown(ring_expect[entry])) begin
         checked = 1;
         if (ring[entry] !== ring_expect[entry])
           complain($sformatf("ring[%0d]", entry),
@@ -538,11 +563,17 @@ module cm_ring_gate_check #(
     end
     if (changes)
       loads++;
+    started = 1'b1;
   end
 
-  final
-    $display("gate check %s: %0d cycles, %0d compared, %0d loads, %0d gated pulses, %0d hold cycles, 0 comp reset cycles (0 loaded), 0 fabric reset cycles (0 loaded), %0d errors",
-             GATE, cycles, compared, loads, pulses, hold_cycles, errors);
+  final begin
+    string counts;
+
+    counts = $sformatf("%0d cycles, %0d compared, %0d loads, %0d gated pulses, %0d hold cycles", cycles, compared,
+                       loads, pulses, hold_cycles);
+    $display("gate check %s: %s, 0 comp reset cycles (0 loaded), 0 fabric reset cycles (0 loaded), %0d errors",
+             GATE, counts, errors);
+  end
 
 endmodule
 
@@ -563,13 +594,14 @@ module cm_word_gate_check (
 
   logic [128:0] fifo_expect [8];
   logic         hold_last;
-  int unsigned  pulses;
-  int unsigned  pulses_seen;
-  longint       cycles;
-  longint       compared;
-  longint       loads;
-  longint       hold_cycles;
-  longint       errors;
+  int unsigned  pulses = 0;
+  int unsigned  pulses_seen = 0;
+  bit           started = 1'b0;
+  longint       cycles = 0;
+  longint       compared = 0;
+  longint       loads = 0;
+  longint       hold_cycles = 0;
+  longint       errors = 0;
 
   function automatic void complain(string register, string text);
     errors++;
@@ -589,7 +621,7 @@ module cm_word_gate_check (
     // ENABLE OFF
     pulsed = pulses != pulses_seen;
     pulses_seen = pulses;
-    if (hold_last === 1'b1) begin
+    if (started && hold_last === 1'b1) begin
       hold_cycles++;
       if (pulsed)
         complain("enable", "the gated clock pulsed after a cycle with in_valid_q low");
@@ -599,7 +631,7 @@ module cm_word_gate_check (
     // UNGATED COPY
     checked = 0;
     for (int word = 0; word < 8; word++) begin
-      if (!$isunknown(fifo_expect[word])) begin
+      if (started && !$isunknown(fifo_expect[word])) begin
         checked = 1;
         if (fifo_q[word] !== fifo_expect[word])
           complain($sformatf("fifo_q[%0d]", word),
@@ -618,11 +650,17 @@ module cm_word_gate_check (
     end
     if (changes)
       loads++;
+    started = 1'b1;
   end
 
-  final
-    $display("gate check %s: %0d cycles, %0d compared, %0d loads, %0d gated pulses, %0d hold cycles, 0 comp reset cycles (0 loaded), 0 fabric reset cycles (0 loaded), %0d errors",
-             GATE, cycles, compared, loads, pulses, hold_cycles, errors);
+  final begin
+    string counts;
+
+    counts = $sformatf("%0d cycles, %0d compared, %0d loads, %0d gated pulses, %0d hold cycles", cycles, compared,
+                       loads, pulses, hold_cycles);
+    $display("gate check %s: %s, 0 comp reset cycles (0 loaded), 0 fabric reset cycles (0 loaded), %0d errors",
+             GATE, counts, errors);
+  end
 
 endmodule
 
@@ -685,7 +723,9 @@ bind cm_cmd cm_config_gate_check u_config_gate_check (
   .gated_clk      (config_clk),
   .rst            (rst),
   .cd_valid_q     (cd_valid_q),
-  .cd_render_q    (cd_render_q),
+  .cd_walk_write_q (cd_walk_write_q),
+  .cd_pic_write_q (cd_pic_write_q),
+  .cd_coef_q      (cd_coef_q),
   .walk_write_en  (walk_write_en),
   .pic_write_en   (pic_write_en),
   .coef_en        (coef_en),
