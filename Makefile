@@ -107,7 +107,8 @@ signoff: $(FINAL_GDS) $(ROUTED_PICTURE) $(UNIT_PICTURE) views views-cases eco-ou
 # Every step runs even after a failure, so that one run shows all of them; the last line counts them.
 CI_STEPS := bench eco-bench place check-floorplan check-floorplan-cases eq early \
   grade-bench grade-place grade-check-floorplan grade-eq grade-early \
-  lp-bench lp-place lp-check-floorplan lp-eq lp-early
+  lp-bench lp-gate-checks lp-gate-checks-cases lp-port-compare lp-port-compare-cases lp-place lp-check-floorplan \
+  lp-eq lp-early
 
 .PHONY: ci
 ci:

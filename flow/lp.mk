@@ -9,15 +9,18 @@ LP_CONFIG := signoff/$(TOP)_lp.toml
 LP_SETTINGS := flow/settings_lp.tcl
 # Release 1.5: clock gates ahead of the leaf gates of the coefficient tables, the tile directory's slot state, the
 # configuration registers, the output queue's ring and the fill FIFO's words, behind the clock-gate wrapper that
-# the patch adds. The checks of their enables bind into the bench's runs.
+# the patch adds. The checks of their enables bind into the design, which sign-off's bench may not do, so they
+# join the bench's runs in make lp-gate-checks alone.
 LP_RTL_PATCHES := lp/clock_gates.patch
 LP_NEW_RTL := rtl/cm_clock_gate.sv
 LP_CHECKS_SV := lp/cm_gate_checks.sv
 LP_SPARE_CELLS ?= yes
 LP_RTL_LIST := $(patsubst rtl/cm_clock_mux.sv,rtl/cm_clock_mux.sv $(LP_NEW_RTL),$(RTL_FILES))
-LP_BENCH_LIST := $(BENCH_FILES:tb/carmanah_mas_tb.sv=tb/$(notdir $(LP_CHECKS_SV)) tb/carmanah_mas_tb.sv)
+LP_BENCH_LIST := $(BENCH_FILES)
 LP_RTL_FILES := $(addprefix $(LP_SRC)/,$(LP_RTL_LIST))
 LP_BENCH_FILES := $(addprefix $(LP_SRC)/,$(LP_BENCH_LIST))
+LP_CHECKED_BENCH_FILES := $(addprefix $(LP_SRC)/,$(BENCH_FILES:tb/carmanah_mas_tb.sv=tb/$(notdir $(LP_CHECKS_SV)) \
+  tb/carmanah_mas_tb.sv))
 LP_FINAL := $(LP_BUILD)/final/$(TOP).odb
 LP_DESIGN := $(LP_SRC)/design.json
 
@@ -147,7 +150,7 @@ lp-port-compare-cases: $(LP_DESIGN) $(SIM_MODELS)
 # The checks of the gates ahead of the leaf gates on every bench run of the recovered layout's RTL, and their bad
 # cases, each of which must fail on the checks' own message.
 GATE_CHECKS_ENV = SIM_RUN="$(SIM_RUN)" SIM_LIST="$(SIM_LIST)" SIM_TOP="$(SIM_TOP)" SIM_MODELS="$(SIM_MODELS)" \
-  PERIOD_NS=$(PERIOD_NS) BENCH_TOP=$(BENCH_TOP) BENCH_FILES="$(LP_BENCH_FILES)" RTL_FILES="$(LP_RTL_FILES)"
+  PERIOD_NS=$(PERIOD_NS) BENCH_TOP=$(BENCH_TOP) BENCH_FILES="$(LP_CHECKED_BENCH_FILES)" RTL_FILES="$(LP_RTL_FILES)"
 .PHONY: lp-gate-checks lp-gate-checks-cases
 lp-gate-checks: $(LP_DESIGN) $(SIM_MODELS)
 	@$(GATE_CHECKS_ENV) scripts/gate_checks.sh $(LP_BUILD)/gate_checks

@@ -147,6 +147,7 @@ set final_setup_margin 0
 # Hold buffers that keep their end this far beyond the hold margin without them are taken out after the final
 # repair (empty: none are)
 set hold_trim_guard {}
+set hold_trim_passes 3                     ;# most passes of the hold trim
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 
 # ROUTING

@@ -34,6 +34,10 @@ set upper_gate_pattern {u_*.u_*_gate.u_gate}
 set final_setup_margin 25
 set hold_trim_guard 0
 
+# With three passes of the trim, the repair after the third left bank 3's address and write-enable ends 8.7 to
+# 27.5 ps beyond the margin without their buffers, so the trim goes on until a pass takes nothing out.
+set hold_trim_passes 8
+
 # SPARE CELLS
 # Groups stand on a grid over the rows, at the finer pitch where the named cells nearest a point belong mostly
 # to a control unit. Where a cell is still farther from every group than the distance below, a group is added

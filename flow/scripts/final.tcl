@@ -33,8 +33,9 @@ repair_routed_timing {*}$routed_args
 if {$hold_trim_guard ne {}} {
   file mkdir $build/final
   set report [open $build/final/hold_trim.txt w]
-  # Each pass takes out at most one buffer of an end, so a chain that is padded twice over needs a second.
-  for {set pass 1} {$pass <= 3} {incr pass} {
+  # Each pass takes out at most one buffer of an end, so a chain that is padded twice over needs a second, and
+  # the repair after a pass can leave other ends with slack to spare. Passes go on until one takes nothing out.
+  for {set pass 1} {$pass <= $hold_trim_passes} {incr pass} {
     extract_parasitics -for_timing -ext_model_file $rc_rules
     set candidates {}
     foreach buffer [get_cells hold*] {
