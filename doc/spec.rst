@@ -1743,19 +1743,30 @@ side) and the slack of the new enables.
 Hold margin and checks
 ----------------------
 
-The hold margin is derived again on the first trial layout with the new
-gates (``make hold-pairs``): the flow's largest optimism against sign-off
-on ends within 20 ps of the margin, plus 1 ps for the configuration's hold
-goal of +1 ps. Release 1.4's 4 ps stays until then.
+The hold margin was derived again on trial t2 of run r20 (``make
+hold-pairs``): on the ends within 20 ps of the margin the flow read at most
+7.27 ps more than sign-off, all on bank pins (away from the banks under
+2 ps), so with 1 ps for the configuration's hold goal the margin is
+8.3 ps. The hold-buffer check now times the layout as the final stage's
+trim does, in a session of the flow with both corners and its extraction,
+so the trim runs without a guard and until a pass takes nothing out, and
+it also takes out a buffer that lies on no hold path at the fast corner.
 
-- ``lp/cm_gate_checks.sv``, compiled into every bench run, checks each new
-  gate: it is open in every cycle in which a register below it would
-  change, closed where the condition above says they hold, and every
+- ``lp/cm_gate_checks.sv`` checks each new gate: it is open in every cycle
+  in which a register below it would change, its clock pulses only after
+  cycles in which the condition above says the registers load, and every
   register below it with a synchronous reset holds its reset value after
-  each reset alone. Bad cases in ``tests/cases/`` narrow and widen each
-  enable and cut a reset, and each must make the checks fail.
-- ``scripts/port_compare.sh`` compares every port transfer of the bench's
-  runs, seed by seed, with release 1.4's RTL, and a directed case sends
-  the first command and the first fill after 4,000 idle cycles. A patch
-  that moves one transfer by a cycle must make it fail.
-- Sign-off's mutant and coverage checks run on the patched RTL.
+  each reset alone. Sign-off's bench may not reach inside the design, so
+  the checks bind in only in ``make lp-gate-checks``, which runs the
+  bench's twelve runs with them. Fourteen bad cases in ``tests/cases/``
+  narrow and widen each enable, hold the table gate open through its test
+  enable, and cut a reset, and each must fail on the checks' message
+  (``make lp-gate-checks-cases``).
+- ``make lp-port-compare`` compares every port transfer of the bench's
+  runs, seed by seed, with release 1.4's RTL, and a directed case
+  (``tests/cases/long_idle_tb.sv``) sends the first command and the first
+  fill after 4,000 idle cycles. A patch that delays one command by a
+  cycle must make it fail (``make lp-port-compare-cases``).
+- Sign-off's mutant and coverage checks run on the patched RTL. Sign-off
+  proves a gate held open through its test enable equal at the ports; the
+  gate checks catch it.
