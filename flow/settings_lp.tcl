@@ -29,13 +29,14 @@ set upper_gate_pattern {u_*.u_*_gate.u_gate}
 
 # FINAL REPAIR
 # Sign-off read setup 6.5 ps better than the flow's extraction on release 1.1; 25 ps keeps the goal of 26.7 ps.
-# Hold buffers whose end keeps the margin without them are taken out after the repair. The hold-buffer check
-# times the layout as the trim does, so a guard would leave buffers that the check finds not needed.
+# Hold buffers whose end keeps the margin and a guard without them are taken out after the repair. Routing the
+# nets again after a removal cost one end of trial t4 0.7 ps (8.7 to 8.0 ps), and the repair then padded 503 ends,
+# so the guard is 1 ps, and the hold-buffer check judges need with the same guard.
 set final_setup_margin 25
-set hold_trim_guard 0
+set hold_trim_guard 1
 
-# With three passes of the trim, the repair after the third left bank 3's address and write-enable ends 8.7 to
-# 27.5 ps beyond the margin without their buffers, so the trim goes on until a pass takes nothing out.
+# With three passes, the repair after the third left bank 3's address and write-enable ends 8.7 to 27.5 ps beyond
+# the margin without their buffers (trial t3), so the trim goes on until a pass takes nothing out.
 set hold_trim_passes 8
 
 # SPARE CELLS

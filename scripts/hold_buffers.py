@@ -76,6 +76,7 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--layout-count", type=int)
     parser.add_argument("--margin", type=float, required=True)
+    parser.add_argument("--guard", type=float, default=0.0)
     parser.add_argument("--max", type=int, required=True)
     parser.add_argument("--table", required=True)
     args = parser.parse_args()
@@ -91,7 +92,10 @@ def main():
     # An end whose worst path carries several hold cells can lose each one alone but not all of them. Its cells are
     # dropped largest delay first, each only where the end keeps the margin without it and the cells dropped
     # before it. A cell is needed if any end needs it.
-    grouped = {mode: judge_ends(read_end_cells(os.path.join(args.run, f"end_cells_{mode}.tsv")), args.margin)
+    # Taking a buffer out routes its nets again, which can cost its end up to the trim's guard, so a buffer is
+    # needed where its end would keep less than the margin and the guard without it.
+    need_below = args.margin + args.guard
+    grouped = {mode: judge_ends(read_end_cells(os.path.join(args.run, f"end_cells_{mode}.tsv")), need_below)
              for mode in MODES}
 
     # NEED IN EITHER MODE
@@ -108,7 +112,7 @@ def main():
             if grouped_slack is not None:
                 figures.append(grouped_slack)
             without = min(figures) if figures else None
-            need = without is not None and without < args.margin
+            need = without is not None and without < need_below
             if need:
                 needed.add(name)
             if without is not None:
@@ -120,7 +124,7 @@ def main():
     with open(args.table + ".new", "w") as file:
         file.write(f"# Hold buffers of the layout at the fast corner. Estimate with the wires as they are: a buffer is "
                    f"needed in either mode when the slack of its worst hold path less its own delay there is under "
-                   f"{args.margin:g} ps, or when an end whose worst path carries it (grouped_end) falls under the "
+                   f"{need_below:g} ps (margin and guard), or when an end whose worst path carries it (grouped_end) falls under the "
                    f"margin without it and the cells of that end dropped before it, largest delay first "
                    f"(grouped_slack_ps).\n")
         file.write("buffer\tmaster\tmode\tend\tslack_ps\town_delay_ps\tgrouped_end\tgrouped_slack_ps\tneeded\n")
@@ -146,8 +150,9 @@ def main():
         more = f" and {len(unneeded) - SHOWN} more" if len(unneeded) > SHOWN else ""
         problems.append(f"{len(unneeded)} not needed: {', '.join(shown)}{more}")
     verdict = "FAIL" if problems else "PASS"
+    guard = f" and the trim's {args.guard:g} ps guard" if args.guard else ""
     line = (f"hold_buffers: {verdict} {count} hold buffers (at most {args.max}), {len(needed)} of them needed at the "
-            f"{args.margin:g} ps margin, by master: {by_master or 'none'}")
+            f"{args.margin:g} ps margin{guard}, by master: {by_master or 'none'}")
     if problems:
         line += "; " + "; ".join(problems)
     print(line + "; an estimate with the wires as they are")

@@ -73,4 +73,5 @@ done
 # A case's edits change the layout that the timer reads, so its count is checked against the DEF only without them.
 expected=()
 [ -n "$edits" ] || expected=(--layout-count "$count")
-python3 "$script_dir"/hold_buffers.py --run "$out" "${expected[@]}" --margin "$margin" --max "$cap" --table "$table"
+python3 "$script_dir"/hold_buffers.py --run "$out" "${expected[@]}" --margin "$margin" --guard "${HOLD_GUARD_PS:-0}" \
+  --max "$cap" --table "$table"

@@ -43,7 +43,8 @@ if {$hold_trim_guard ne {}} {
       set input [get_pins -of_objects $buffer -filter "direction == input"]
       set output [get_pins -of_objects $buffer -filter "direction == output"]
       set worst {}
-      foreach scene {fast shift_fast} {
+      # Every scene in which the repair pads hold, so that the trim keeps what the repair would put back.
+      foreach scene [get_scenes] {
         set path [lindex [find_timing_paths -through $output -path_delay min -scenes $scene] 0]
         if {$path eq ""} continue
         set arrivals [dict create]
@@ -56,7 +57,7 @@ if {$hold_trim_guard ne {}} {
           set worst $spare
         }
       }
-      # A buffer on no hold path at the fast corner in either mode serves no end that the flow times.
+      # A buffer on no hold path in any scene serves no end that the flow times.
       if {$worst eq {}} {
         lappend candidates [list $buffer 1e9]
       } elseif {$worst >= $hold_margin + $hold_trim_guard} {
