@@ -64,7 +64,7 @@ lp: lp-final
 lp-outputs: $(LP_DESIGN)
 	$(LP_MAKE) gds routed-picture unit-picture vt-picture views views-cases
 	$(LP_MAKE) spares-view CHECK_LAYOUT=$(LP_FINAL)
-	$(MAKE) --no-print-directory lp-picture
+	$(MAKE) --no-print-directory lp-picture lp-gates-picture
 
 # Release 1.0's own checks, and those of the spare cells.
 LP_CHECKS := checks check-spares check-hold-buffers check-targets
@@ -85,6 +85,17 @@ $(LP_PICTURE): $(LP_FINAL) flow/scripts/recovery_picture.py flow/scripts/unit_pi
 
 .PHONY: lp-picture
 lp-picture: $(LP_PICTURE)
+
+# The registers below each gate ahead of the leaf gates coloured by branch, the gates as yellow squares.
+LP_GATES_PICTURE := $(LP_BUILD)/final/$(TOP)_gates.png
+$(LP_GATES_PICTURE): $(LP_FINAL) flow/scripts/gates_picture.py flow/scripts/unit_picture.py
+	python3 flow/scripts/gates_picture.py $(LP_BUILD)/final/$(TOP).def 800 $@ \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	  > $(@:.png=.txt)
+	@cat $(@:.png=.txt)
+
+.PHONY: lp-gates-picture
+lp-gates-picture: $(LP_GATES_PICTURE)
 
 # The recovered layout's timing models and spare-cell list are kept in views/lp/; its abstract and outline are
 # release 1.0's.
