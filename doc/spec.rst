@@ -1562,7 +1562,8 @@ split into synchronizer stages (52, 0.063 mW), Gray pointers (18,
 bits and handshake flags (116, 0.164 mW) and other flags (112, 0.147 mW).
 
 The gates' open cycles, weighted by their flops, by unit (idle, quarter,
-workload; 4,436, 16,114 and 19,500 cycles):
+workload; 4,436, 16,114 and 19,500 cycles of ``clk``, 3,150, 11,447 and
+13,853 of ``fclk``):
 
 .. list-table::
    :header-rows: 1
@@ -1587,10 +1588,10 @@ workload; 4,436, 16,114 and 19,500 cycles):
      - 23
      - 334
      - 1.2%, 4.4%, 11.8%
-   * - fill FIFO
+   * - fill FIFO (of ``fclk`` cycles)
      - 20
      - 1,191
-     - 0%, 4.9%, 5.5%
+     - 0%, 6.8%, 7.7%
    * - credit FIFO
      - 16
      - 64

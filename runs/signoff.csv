@@ -46,16 +46,16 @@ carmanah_mas_clip,timed_endpoints,48301
 carmanah_mas_clip,wire_length_um,273025
 carmanah_mas_lp,bench_cmd_latency_cycles,17
 carmanah_mas_lp,bench_throughput_pct,87.8
-carmanah_mas_lp,cell_area_um2,6489.84
+carmanah_mas_lp,cell_area_um2,6497.13
 carmanah_mas_lp,core_area_um2,24520.1
 carmanah_mas_lp,die_area_um2,25220.5
 carmanah_mas_lp,excepted_endpoints,272
 carmanah_mas_lp,exceptions,21
-carmanah_mas_lp,hold_slack_ns,0.005139
+carmanah_mas_lp,hold_slack_ns,0.004722
 carmanah_mas_lp,max_delays_ns,0.888
 carmanah_mas_lp,period_ns,0.8888
-carmanah_mas_lp,power_mw,64.8177
-carmanah_mas_lp,setup_slack_ns,0.0393
-carmanah_mas_lp,synth_cells,33505
-carmanah_mas_lp,timed_endpoints,48190
-carmanah_mas_lp,wire_length_um,285840
+carmanah_mas_lp,power_mw,64.302
+carmanah_mas_lp,setup_slack_ns,0.037829
+carmanah_mas_lp,synth_cells,33549
+carmanah_mas_lp,timed_endpoints,48205
+carmanah_mas_lp,wire_length_um,283274

@@ -115,7 +115,25 @@ def clock_structure(cells):
              if name.startswith("clk") and BUFFER_OR_INVERTER.match(master) and name not in leaf}
     trunk.update(name for name in cells if CLOCK_MUX.match(name))
     gated = {sink for _, sinks in behind.values() for sink in sinks if sink in flops}
-    return trunk, gates, leaf, behind, flops, gated
+
+    # The clock of each gate: its clock pin is followed back through buffers and gates to a port or the fabric
+    # clock's multiplexer.
+    roots = {}
+    for gate in gates:
+        net = cells[gate][1].get("CLK")
+        root = "clk"
+        for _ in range(100):
+            driver = drivers.get(net)
+            if driver is None:
+                root = net
+                break
+            if re.match(r"^u_fclk_mux\.", driver):
+                root = "fclk"
+                break
+            master, pins = cells[driver]
+            net = pins.get("A") if BUFFER_OR_INVERTER.match(master) else pins.get("CLK")
+        roots[gate] = root
+    return trunk, gates, leaf, behind, flops, gated, roots
 
 
 def read_power(path):
@@ -180,7 +198,7 @@ def main():
     args = parser.parse_args()
 
     cells = read_netlist(args.netlist)
-    trunk, gates, leaf, behind, flops, gated = clock_structure(cells)
+    trunk, gates, leaf, behind, flops, gated, gate_clocks = clock_structure(cells)
     if not gates:
         fail(f"no clock gate in {args.netlist}")
     # Spare flops have their clock tied off and belong to no group.
@@ -234,16 +252,14 @@ def main():
         lines.append("")
 
     # OPEN CYCLES
-    clock_net = {}
-    for gate in gates:
-        clock_net[gate] = cells[gate][1].get("CLK")
-    roots = {}
     nets = {cells[gate][1]["GCLK"] for gate in gates}
     for net in ("clk", "fclk"):
         nets.add(net)
     toggles = {run: read_toggles(f"{args.saif}/{run}.saif", nets) for run in RUNS}
     cycles = {run: toggles[run]["clk"] / 2 for run in RUNS}
+    fabric_cycles = {run: toggles[run]["fclk"] / 2 for run in RUNS}
     lines.append("Clock cycles of clk by run: " + ", ".join(f"{run} {cycles[run]:.0f}" for run in RUNS))
+    lines.append("Clock cycles of fclk by run: " + ", ".join(f"{run} {fabric_cycles[run]:.0f}" for run in RUNS))
     lines.append("")
     rows = []
     for gate in sorted(gates, key=lambda g: (unit_of(behind[g][1]), g)):
@@ -251,19 +267,20 @@ def main():
         sink_flops = [s for s in sinks if s in flops]
         registers = collections.Counter(register_of(s) for s in sink_flops)
         opens = [toggles[run][cells[gate][1]["GCLK"]] / 2 for run in RUNS]
-        share = [100 * o / cycles[run] if cycles[run] else 0 for o, run in zip(opens, RUNS)]
+        base = fabric_cycles if gate_clocks[gate] == "fclk" else cycles
+        share = [100 * o / base[run] if base[run] else 0 for o, run in zip(opens, RUNS)]
         extracted = [sum(power[("extracted", run)].get(n, (0, 0, 0, 0))[3] for n in [gate] + buffers)
                      for run in RUNS]
         rows.append((gate, unit_of(sink_flops), len(sink_flops), len(buffers), opens, share, extracted,
-                     registers.most_common(2)))
-    lines.append("Clock gates: flops and leaf buffers behind each, open cycles by run (share of clk cycles), and "
-                 "the extracted power of the gate and its leaf buffers in mW")
-    lines.append(f"{'gate':22s} {'unit':12s} {'flops':>5s} {'bufs':>4s} " +
+                     registers.most_common(2), gate_clocks[gate]))
+    lines.append("Clock gates: flops and leaf buffers behind each, open cycles by run (share of its clock's cycles), "
+                 "and the extracted power of the gate and its leaf buffers in mW")
+    lines.append(f"{'gate':22s} {'clock':5s} {'unit':12s} {'flops':>5s} {'bufs':>4s} " +
                  " ".join(f"{run + ' open':>16s}" for run in RUNS) + " " +
                  " ".join(f"{run[:4] + ' mW':>8s}" for run in RUNS) + "  registers")
     by_unit = collections.defaultdict(lambda: [0, 0, [0.0] * 3, [0.0] * 3])
-    for gate, unit, nflops, nbuf, opens, share, extracted, registers in rows:
-        lines.append(f"{gate:22s} {unit:12s} {nflops:5d} {nbuf:4d} " +
+    for gate, unit, nflops, nbuf, opens, share, extracted, registers, root in rows:
+        lines.append(f"{gate:22s} {root:5s} {unit:12s} {nflops:5d} {nbuf:4d} " +
                      " ".join(f"{o:8.0f} ({s:5.1f}%)" for o, s in zip(opens, share)) + " " +
                      " ".join(f"{e:8.4f}" for e in extracted) + "  " +
                      ", ".join(f"{r} ({c})" for r, c in registers))
@@ -271,14 +288,14 @@ def main():
         entry[0] += 1
         entry[1] += nflops
         for i in range(3):
-            entry[2][i] += opens[i] * nflops
+            entry[2][i] += share[i] * nflops
             entry[3][i] += extracted[i]
     lines.append("")
     lines.append("By unit: gates, flops behind them, flop-weighted open share by run, and the extracted power "
                  "of the gates and leaf buffers")
     for unit, (ngates, nflops, weighted, extracted) in sorted(by_unit.items()):
         lines.append(f"{unit:12s} {ngates:4d} {nflops:6d} " +
-                     " ".join(f"{100 * w / max(1, nflops) / cycles[run]:6.1f}%" for w, run in zip(weighted, RUNS))
+                     " ".join(f"{w / max(1, nflops):6.1f}%" for w in weighted)
                      + " " + " ".join(f"{e:8.4f}" for e in extracted))
     lines.append("")
     lines.append("Ungated flops by register")
@@ -289,9 +306,11 @@ def main():
         file.write("\n".join(lines) + "\n")
     if args.gates:
         with open(args.gates, "w") as file:
-            file.write("gate\tunit\tflops\tleaf_buffers\t" + "\t".join(f"{run}_open" for run in RUNS) + "\n")
-            for gate, unit, nflops, nbuf, opens, share, extracted, registers in rows:
-                file.write(f"{gate}\t{unit}\t{nflops}\t{nbuf}\t" + "\t".join(f"{o:.0f}" for o in opens) + "\n")
+            file.write("gate\tclock\tunit\tflops\tleaf_buffers\t" + "\t".join(f"{run}_open" for run in RUNS) + "\t" +
+                       "\t".join(f"{run}_open_pct" for run in RUNS) + "\n")
+            for gate, unit, nflops, nbuf, opens, share, extracted, registers, root in rows:
+                file.write(f"{gate}\t{root}\t{unit}\t{nflops}\t{nbuf}\t" + "\t".join(f"{o:.0f}" for o in opens) + "\t" +
+                           "\t".join(f"{p:.1f}" for p in share) + "\n")
     print(f"floor_report: {len(gates)} gates, {len(trunk)} trunk cells, {len(ungated)} ungated flops; see {args.out}")
 
 
