@@ -27,6 +27,30 @@ for setting in $EQ_PARAMS; do
 done
 
 # REFERENCE
+# With EQ_GOLDEN_NETLIST the reference is that gate-level netlist (the synthesized one), with the same ports
+# taken off, and the RTL is not read.
+if [ -n "${EQ_GOLDEN_NETLIST:-}" ]; then
+  python3 tools/remove_ports.py "$(realpath "$EQ_GOLDEN_NETLIST")" "$work/in/golden.v" $EQ_REMOVED_PORTS
+  cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/golden.v']
+  - ['in/net.v']
+verilog_design1_top: '$EQ_TOP'
+verilog_design2_top: '$EQ_TOP'
+liberty_files: [$(for lib in "${libs[@]}"; do printf "'%s', " "$lib"; done | sed 's/, $//')]
+mode: replace
+clock: [$(for clock in $EQ_CLOCKS; do printf "'%s', " "$clock"; done | sed 's/, $//')]
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+threads: $EQ_THREADS
+budget_wall_s: $EQ_BUDGET_S
+report_json: report.json
+log_file: eq.log
+JOB
+fi
+
+if [ -z "${EQ_GOLDEN_NETLIST:-}" ]; then
 $GATESYN ref --top "$EQ_TOP" "${params[@]}" "${lib_flags[@]}" "${removed[@]}" \
   --threads "$EQ_THREADS" --findings "$work/in/ref.findings" -o "$work/in/ref.v" $EQ_RTL \
   > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
@@ -58,6 +82,8 @@ budget_wall_s: $EQ_BUDGET_S
 report_json: report.json
 log_file: eq.log
 JOB
+
+fi
 
 # CHECK
 # Only exit 0 is a proof: 1 is a difference, 2 no answer, 3 and up a refused input.

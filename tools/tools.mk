@@ -88,12 +88,15 @@ EQ_DIR = $(DESIGN_BUILD)/eq
 EQ_CLOCKS ?= clk fclk
 EQ_BUDGET_S ?= 3600
 EQ_REMOVED_PORTS ?= scan_out
+# A gate-level reference in place of the RTL, where the RTL cannot be proved against the netlist
+EQ_GOLDEN_NETLIST ?=
 
 # Repair after placement may use SLVT cells, so the equivalence job reads every flavour.
 EQ_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(call cell_libs_vt,$(vt),SS))
 RUN_EQ = EQ_NETLIST=$(EQ_NETLIST) EQ_STAGES=$(SYNTH_DIR)/stages EQ_TOP=$(TOP) EQ_PARAMS="HTAPS=$(HTAPS)" \
   EQ_RTL="$(RTL_FILES)" EQ_LIBS="$(EQ_CELL_LIBS) $(MACRO_LIBS)" EQ_CLOCKS="$(EQ_CLOCKS)" \
   EQ_REMOVED_PORTS="$(EQ_REMOVED_PORTS)" EQ_BUDGET_S=$(EQ_BUDGET_S) EQ_THREADS=$(TOOL_THREADS) \
+  EQ_GOLDEN_NETLIST="$(EQ_GOLDEN_NETLIST)" \
   GATESYN="$(GATESYN)" EQCHECK="$(EQCHECK)" bash tools/eq_job.sh $(EQ_DIR)
 
 # SIMULATION
