@@ -28,9 +28,15 @@ LP_DESIGN := $(LP_SRC)/design.json
 # drives fewer sinks.
 LP_CLOCK_GATE_MAX_BITS := 128
 
+# The equivalence prover finds no relation between the registers of the RTL and of a netlist once the RTL holds
+# clock gates of its own (no answer in 900 s, also with the reset named and with gates read as enables), so the
+# flow's last netlist is proved against the synthesized one; sign-off's rtl check compares that with the RTL.
+LP_EQ_GOLDEN := $(LP_BUILD)/synth/$(TOP).v
+
 LP_MAKE = $(MAKE) --no-print-directory DESIGN_BUILD=$(LP_BUILD) RTL_FILES="$(LP_RTL_FILES)" \
   BENCH_FILES="$(LP_BENCH_FILES)" SIGNOFF_CONFIG=$(LP_CONFIG) FLOW_GRADE_SETTINGS=$(LP_SETTINGS) \
-  FLOW_GRADE_INPUTS=views/$(TOP).lef SPARE_CELLS=$(LP_SPARE_CELLS) SYNTH_CLOCK_GATE_MAX_BITS=$(LP_CLOCK_GATE_MAX_BITS)
+  FLOW_GRADE_INPUTS=views/$(TOP).lef SPARE_CELLS=$(LP_SPARE_CELLS) SYNTH_CLOCK_GATE_MAX_BITS=$(LP_CLOCK_GATE_MAX_BITS) \
+  EQ_GOLDEN_NETLIST=$(LP_EQ_GOLDEN)
 
 ifeq ($(DESIGN_BUILD),build/$(TOP))
 
