@@ -223,6 +223,26 @@ Utilization is over the L-shaped core.
      - 0 router, 0 deck markers
      - 37,403 / 6,490 um2 with 490 spare cells (recovered)
      - `r19_release_1_4.rst <r19_release_1_4.rst>`_
+   * - r20
+     - e8a1fdb to 72f467d
+     - release 1.4's idle floor by clock level and register class; trials t1 and t2 of the five gates ahead of the leaf gates to the final stage with the own power check, sign-off's slack, clocks and electrical checks on t2, enable slack and hold pairs (margin 8.3 ps)
+     - +28.9 (flow, t2)
+     - 0
+     - +7.0 (flow, t2); +3.64 (sign-off, t2)
+     - 0
+     - not run
+     - 6,455.2 um2 without spare cells (t2)
+     - `r20_floor_trials.rst <r20_floor_trials.rst>`_
+   * - r21
+     - 58f9ded
+     - release 1.5's recovered layout (trials t3 to t5), whole sign-off with ``--record``, SIGNOFF PASS, 29 checks; own checks, floor and recovery reports, enable slack, hold pairs, port comparison, gate checks
+     - +37.8 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 0
+     - 0 router; deck passes (markers of the stock block's classes only)
+     - 37,533 / 6,497.1 um2 with 504 spare cells
+     - `r21_recorded_layout.rst <r21_recorded_layout.rst>`_
 
 ``signoff.csv`` holds the figures that the sign-off command recorded on the
 last whole run (``make signoff SIGNOFF_FLAGS=--record``).

@@ -17,44 +17,85 @@ purple; coefficients brown; output queue pink; fill and credit FIFOs olive;
 clock tree and resets dark grey. Banks grey, signal pins black, the free
 notch hatched. Drawn by `make grade-outputs` (`unit-picture`).
 
-Release 1.4 adds a power- and area-recovered layout of release 1.1's
-function at 1.125 GHz (configuration `carmanah_mas_lp`), laid out again from
-synthesis in release 1.0's outline, pins and abstract with a 4 ps hold
+Release 1.5 lowers the recovered layout's idle floor (configuration
+`carmanah_mas_lp`): five clock gates of the wrapper `cm_clock_gate` stand
+ahead of the leaf gates of the storage that the quarter-load run leaves
+shut (coefficient tables, tile directory slots, configuration registers,
+output ring, fill FIFO words), each at the centre of its registers, with
+enables taken from registers of the cycle before. The trunk of the clock
+tree fell from 0.87 to 0.50 mW and the idle floor from 1.62 to 1.05 mW
+(extracted), so quarter load is 36.0% of full load in the own check and
+36.7% extracted, against 38.5% and 39.2% on release 1.4. Every port
+transfer happens in the cycle of release 1.4's RTL. Release 1.4 added the
+recovered layout itself: release 1.1's function at 1.125 GHz laid out again
+from synthesis in release 1.0's outline, pins and abstract, with a hold
 margin on the final layout alone, the kit's delay cells and a hold trim,
-scan chains ordered by clock gate, a sparser clock tree, and 490 spare
-cells for fixes in metal alone. It has 94% fewer hold buffers and 5% less
-cell area than release 1.1, and 4.1% less full-load power; its two power
-goals (8% less full-load power, quarter load at most 37%) are missed and
-listed. Release 1.3 changed the testbench alone, which is locked for this
-release. Release 1.2 added a faster speed grade: release 1.1's function at
-1.25 GHz (800 ps), laid out again in release 1.0's outline, pins and
-abstract. Release 1.1 added a programmable output range (register `CLIP`)
-as an ECO on release 1.0's layout. All earlier releases stay buildable as
-they were: `make` rebuilds release 1.0's routed DEF (sha256
-`40803ae4...cfd6`, as in runs r06 to r19), the ECO's (sha256
-`5db84386...0329`, as in runs r08 to r19) and the grade's (sha256
-`0498401c...8cb4`, as in runs r12 to r19) unchanged.
+scan chains ordered by clock gate, a sparser clock tree and spare cells for
+fixes in metal alone; it stays buildable from tag `v1.4`. Release 1.3
+changed the testbench alone, which is locked for these releases. Release
+1.2 added a faster speed grade: release 1.1's function at 1.25 GHz
+(800 ps), laid out again in release 1.0's outline, pins and abstract.
+Release 1.1 added a programmable output range (register `CLIP`) as an ECO
+on release 1.0's layout. All earlier releases stay buildable as they were:
+`make` rebuilds release 1.0's routed DEF (sha256 `40803ae4...cfd6`, as in
+runs r06 to r21), the ECO's (sha256 `5db84386...0329`, as in runs r08
+to r21) and the grade's (sha256 `0498401c...8cb4`, as in runs r12 to
+r21) unchanged.
 
-![Recovered layout: spare cells green, hold buffers red (run r18)](runs/r18_recovery.png)
+![Release 1.5's recovered layout: registers below the new gates by branch, the gates yellow (run r21)](runs/r21_gates.png)
 
-The recovered layout's placement, cells light blue, banks grey: the 35
-spare-cell groups are green and the 225 remaining hold buffers red, most of
-them at the command and fill input pins. Drawn by `make lp-picture`.
+The registers below each new gate: coefficient tables brown, tile
+directory slots orange, configuration blue, output ring pink, fill words
+olive; the five gates are the yellow squares. Drawn by `make
+lp-gates-picture`.
 
-This is **release 1.4** (tag `v1.4`, commit 610fe01). The release run r19 built all
-four layouts from a clean checkout of it and gave SIGNOFF PASS with
-`--release` on each (30 checks for release 1.0, the grade and the recovered
-layout, 31 for the ECO's layout), with nothing open in sign-off. Every own
-check passed on the three earlier layouts; on the recovered layout two own
-checks miss and stand in `signoff/pending` (the power goals, and three of
-225 hold buffers that the check's estimate finds not needed). The three
-earlier routed DEFs equal release 1.3's, and the recovered layout's equals
-that of run r18, whose `--record` run (commit 610fe01) holds its row. The
-figures below come from runs r16 to r19; the records of r19 and this README
-are in the commits after 610fe01. Release 1.3 (tag `v1.3`, commit 4cd796e)
-was released by run r15.
+This is **release 1.5**, built from the commit tagged `v1.5`. Its
+recovered layout was built, signed off with `--record` (SIGNOFF PASS, 29
+checks) and measured by every own check in run r21 at commit 58f9ded; the
+figures below come from runs r20 and r21. One own check misses and stands
+in `signoff/pending`: release 1.4's full-load goal, kept from release 1.4.
+The release run of all four layouts from a clean checkout with
+`--release` is recorded in the runs that follow r21 in `runs/runs.rst`.
+Release 1.4 is tag `v1.4` (commit 610fe01, release run r19).
 
-### Release 1.4, the recovered layout
+### Release 1.5, the idle floor
+
+Baseline is release 1.4's recovered layout as recorded in run r18.
+Own-check figures are on placement estimates, "extracted" on the views'
+typical SPEF.
+
+| Target | Release 1.4 (r18) | Release 1.5 limit | Release 1.5 | Run |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--record`, 29 checks | r21 |
+| Quarter-load share, own check / extracted | 38.5% / 39.2% | at most 37.0% in both | 36.0% / 36.7% | `recovery_targets`, r21 |
+| Idle power, own check / extracted | 1.408 / 1.617 mW | reported, at most 15% of full load | 0.864 / 1.047 mW (6.1% / 7.1%) | `power_ratio`, `recovery_targets`, r21 |
+| Full-load power, own check / extracted | 14.67 / 15.31 mW | at most 14.82 / 15.46 mW; release 1.4's goal 14.08 / 14.70 mW | 14.20 / 14.79 mW: ceilings met, release 1.4's goal missed (**listed miss**) | `recovery_targets`, r21 |
+| Hold buffers | 225, 3 listed as not needed | at most 1,800, each needed at the derived margin, check and trim timing alike | 347, each needed at the 8.3 ps margin and the trim's 1 ps guard | `hold_buffers`, r21 |
+| Hold margin | 4 ps | derived on the first trial layout with the new gates | 8.3 ps (the flow's 7.27 ps optimism near the margin on trial t2, plus 1 ps) | `hold-pairs`, r20 |
+| Standard-cell area, spare cells left out | 6,436.8 um² | at most 6,574 um² | 6,442.5 um² | `recovery_targets`, r21 |
+| Setup (slow) and hold (fast), both modes, sign-off | +39.3 / +5.1 ps | at least +26.7 ps, hold positive | +37.8 / +4.7 ps | sign-off goals, r21 |
+| Flops behind clock gates | 96.2% | at least 90% | 97.4% (9,065 of 9,303), with the new gates | `netlist_shares`, r21 |
+| Latency, throughput, port transfers | 17 cycles, 87.8% | 17 cycles, at least 75%, every transfer in the same cycle | 17 cycles, 87.8%; 658,096 transfers of 41 runs equal to release 1.4's RTL | bench, `lp-port-compare`, r21 |
+| Gate checks | none | each new enable checked on and off, resets reaching every register | 12 of 12 runs pass, 14 of 14 bad cases fail | `lp-gate-checks`, r21 |
+| Static IR drop per rail | 1.89% | at most 3% | 1.89% | r21 |
+| Spare cells | 490 in 35 groups | release 1.4's rules | 504 in 36 groups, 54.6 um² (0.85%), every cell within 22.3 um | `spare_cells`, r21 |
+| Scan | 16 chains of 580 to 581 | 16 chains within 5% | 580 to 581 flops, shift passes | `scan_shift`, r21 |
+| Coverage, mutants | 100% / 99.76%, 30/30 and 20/20 | 90%, 26 of 30 and 14 of 20 | 100% lines, 99.76% branches, 30 of 30, 20 of 20 | r21 |
+
+The gates' closed share in the quarter run: tables 99.4%, slots 98.7%,
+configuration 99.2%, ring 74.6%, fill words 69.2%. The stall path keeps
++82.1 ps into the leaf gates' enables and +114.2 ps into the registered
+stall; the new enables keep +135.0 ps and more, and the port-fed leaf
+enables +109.6 ps (`cmd_valid`) and +130.3 ps (`out_ready`) (run r21,
+flow's timing at the slow corner).
+
+### Release 1.4, the recovered layout (tag `v1.4`, commit 610fe01)
+
+Release 1.4's recovered layout (routed DEF sha256
+`aa9e7991e513ae2f159f6352f538437b540d6262918cce577d01662e0e22087d`, runs
+r18 and r19) is rebuilt by `make lp-outputs` from a checkout of tag
+`v1.4`. Release 1.5's layout in the same configuration has the DEF sha256
+`9a6fe21bb3c94e1ff5cf24edb0aa6e9889444e931ccaf5526a55fad029f95d2e` (run r21).
 
 Goals are set against release 1.1's figures measured again with the locked
 testbench (run r16). Own-check figures are on placement estimates,
@@ -197,7 +238,7 @@ in the flow settings and in the specification's limits.
 ## Closed
 
 The specification, interface note, integration notes, review table (R1 to
-R54, P1 to P5) and protocol models; the reference model and the testbench (twelve
+R54, P1 to P5, F1 to F12) and protocol models; the reference model and the testbench (twelve
 runs, with port-timing, fabric-model and test-mode checks, and the output
 range's cases from release 1.1), its reset guard, stimulus digest and
 seeded reset instants, the seed regression and the bench's named cases
@@ -214,26 +255,48 @@ release 1.1 (run r16), the hold margin derived end by end (`make
 hold-pairs`), the recovered layout with its spare cells, hold trim and
 views, signed off and recorded (run r18), its own checks of spare cells,
 hold buffers and targets with their bad cases, and the plan's review (P1 to
-P5, R45 to R54).
+P5, R45 to R54). For release 1.5: the idle floor of release 1.4 by clock
+level and register class with each gate's open cycles (`make
+floor-report`, run r20), the plan and its review (F1 to F12), the five
+gates ahead of the leaf gates with their checks and bad cases, the port
+comparison with release 1.4's RTL and the long-idle case, the hold margin
+derived again (8.3 ps), the hold check timed as the flow's trim, the
+recovered layout signed off and recorded (run r21).
 
 ## Open, misses and weaknesses
 
-- Release 1.4's power goals are missed and listed in `signoff/pending`:
-  full load 14.67 mW (own check) and 15.31 mW (extracted) against 14.08 and
-  14.70 mW, quarter load 38.5% and 39.2% against 37.0%. Three attempts of
-  different kinds (hold padding, clock power, gating of the ungated
-  registers) came no closer than 14.46 mW and 38.1% (run r17). Gating the
-  351 ungated registers needs their reset written outside the load enable,
-  which lies outside this job (review R46).
-- Release 1.4's hold-buffer check finds 3 of 225 buffers whose ends keep
-  4.4 to 5.6 ps without them in its single-corner estimate; the flow's trim,
-  which times both corners in one session, read them under its 5 ps. Listed
-  in `signoff/pending`.
-- The recovered layout's smallest hold margin is a bank pin (+5.1 ps in
-  sign-off), which rests on the banks' typical view (review R49). Its scan
-  links are longer than the releases' (routed wire +9.6% in the trial of
-  run r17), and its spare flops have their clocks tied: a fix that uses one
-  must hang it on the tree.
+- Release 1.4's full-load goal stays missed and listed in
+  `signoff/pending`: 14.20 mW (own check) and 14.79 mW (extracted) against
+  14.08 and 14.70 mW. The new gates save in the idle floor, which full load
+  shares; the pixel-driven part, behind gates that are open in 84% of the
+  workload's cycles, is unchanged. Release 1.5's ceilings (14.82 and
+  15.46 mW) and the 37% quarter share are met.
+- CI's equivalence step of the recovered layout (the flow's last netlist
+  against the RTL) got no answer from the prover once the RTL holds
+  clock gates of its own (900 s; also with the resets named and with gates
+  read as enables), so it proves the final netlist against the synthesized
+  one (55 s), and the RTL-to-synthesis step rests on sign-off's `rtl`
+  check, whose 62 of 28,455 compare points rest on random cycles.
+- The configuration gate is open in 92% of the workload's cycles, since a
+  register write waits in CD while the address generator is busy; the
+  slot gate stays open while the last pixel of a render is held at TC or a
+  credit is owed (review F9). The reset term of three gate enables comes
+  from the reset synchronizers, which assert asynchronously; no gate-level
+  run with timing checks asserts the reset in every quarter of the cycle
+  (review F7, argument only).
+- The bank scheduler's ungated flops (about 0.2 mW with their trunk) sit on
+  the stall path and stay ungated; the pipeline keeps no gate above its
+  leaf gates.
+- The recovered layout's smallest hold margins lie on a command input and
+  on bank pins, whose timing rests on the banks' typical view; the flow
+  reads bank pins up to 7.3 ps more optimistic than sign-off, which sets
+  the 8.3 ps margin and 347 hold buffers (225 in release 1.4). Its scan
+  links are longer than the releases', and its spare flops have their
+  clocks tied: a fix that uses one must hang it on a leaf of the branch of
+  the flops it joins.
+- The gate checks bind into the design, which sign-off's bench may not do,
+  so they run in the project's own bench runs (`make lp-gate-checks`), not
+  in sign-off's.
 
 - The sign-off's DRC runs its deck on 55 of the die's 273 windows in a
   run. On the layout of release 1.0, DRC alone also passed six other
@@ -325,11 +388,12 @@ list are kept in `views/lp/` (`make lp-views-commit`).
 
 `make ci` is the test command: the testbench with coverage and mutants
 through sign-off, release 1.1's patched testbench with coverage, the grade's
-bench at 800 ps with coverage, and for release 1.0, the grade and the
-recovered layout the flow through global placement with the floorplan check
-(and its bad cases on release 1.0), equivalence of the flow's last netlist
-with the RTL, and the early constraint check on the placed layout (about 16
-minutes; the recovered layout's RTL is release 1.1's, whose bench CI runs).
+bench at 800 ps with coverage, the recovered layout's bench on its patched
+RTL with coverage and mutants, its gate checks and port comparison with
+their bad cases, and for release 1.0, the grade and the recovered layout
+the flow through global placement with the floorplan check (and its bad
+cases on release 1.0), equivalence of the flow's last netlist with the
+RTL, and the early constraint check on the placed layout (about 25 minutes on an idle machine; 41 minutes were measured beside a sign-off run, run r21).
 `make signoff` builds every stage to the GDS and the hand-off views of
 release 1.0, the ECO of release 1.1, the grade and the recovered layout, and
 runs the whole sign-off and the own checks on each layout (about two hours;
@@ -337,7 +401,11 @@ runs the whole sign-off and the own checks on each layout (about two hours;
 `GRADE_SIGNOFF_FLAGS` and `LP_SIGNOFF_FLAGS` set the grade's and the
 recovered layout's flags apart). `make lp`, `make lp-outputs` and `make
 lp-checks` build the recovered layout, its views and pictures, and its own
-checks (`make lp-checks-cases` their bad cases); `make recovery-report`
+checks (`make lp-checks-cases` their bad cases); `make lp-gate-checks`,
+`make lp-port-compare` and `make lp-enable-slack` check the gates ahead of
+the leaf gates, the port transfers against release 1.4's RTL and the new
+enables' slack, and `make floor-report` splits a layout's idle floor by
+clock level and register class; `make recovery-report`
 sums power, hold buffers and area of a layout by unit and group, and `make
 hold-pairs` pairs the flow's hold slack with sign-off's end by end. `make eco` alone makes
 the ECO's final database from release 1.0's, `make eco-outputs` its GDS,
@@ -367,6 +435,7 @@ equivalence tools, their versions and the step each runs are listed in
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | reference model and testbench |
 | `eco/` | release 1.1: RTL and bench patches, the patch logic, the ECO scripts and their make include |
+| `lp/` | release 1.5: the recovered layout's RTL patch (the gates ahead of the leaf gates), their checks and the port monitor |
 | `models/` | behavioural model of the 128x64 bank macro |
 | `constraints/` | timing constraints by mode, the grade's functional constraints at 800 ps |
 | `flow/` | floorplan, power grid, scan, spare cells, placement, clock tree, routing, GDS and view scripts; the grade's and the recovered layout's settings and make includes |
