@@ -902,3 +902,31 @@ layout of run r18, and they held:
 - Area: 6,446.7 um2 without the 490 spare cells (goal 6,574 um2) and
   6,499.7 um2 with them in sign-off (at most 6,673 um2). The spare cells
   take 53.1 um2 (0.82%).
+
+The review of release 1.5's gates worked these cases through the patch and
+trial t2 of run r20 before the recorded layout:
+
+- Each reset alone. The compute reset is a term of the table,
+  configuration and slot enables, and either reset clears the slot state
+  through the slot gate, so every register below a new gate reaches its
+  reset value at the same edge as in release 1.4. After a fabric reset
+  alone the fill word gate closes; after a compute reset alone it opens
+  for the drained beats, which push nothing.
+- Scan shift and capture. ``scan_en`` opens every new gate and every leaf
+  gate in shift. In capture the table, slot, ring and word gates' enables
+  contain every leaf enable in any state; the configuration gate's first
+  enable did not for states that the decode never makes (F8, fixed).
+- Configuration and coefficient writes. A write reaches CD, the gate opens
+  in that cycle from CD's registers, and the register loads at the same
+  edge as before; a coefficient write right after reset loads its fields
+  one edge and the table the next, as in release 1.4.
+- The first command and fill after a long idle time. No new enable reads a
+  port or a synchronizer output; the long-idle case of the port comparison
+  sends both after 4,000 idle cycles, with every transfer in release 1.4's
+  cycle.
+- The stall path. ``tc_last`` comes from ``tc_valid_q`` and the pass
+  registers alone, and every slot-state change is covered by a term of the
+  slot enable; no enable reads the tag compare.
+- Timing across branches. The branches launch 10 to 48 ps later than in
+  release 1.4 (F10); every leaving and entering path kept positive slack on
+  t2 and on the recorded layout (run r21).
