@@ -233,3 +233,7 @@ Failed or not run
 - CI on a clean clone of 45c015c: 20 passed, 1 failed (``lp-eq``), 41
   minutes beside this run's sign-off and the equivalence trials.
 - The trials t3 and t4 were not signed off; their layouts were replaced.
+- At the bare 8.3 ps margin, without the trim's 1 ps guard, 25 of the 347
+  hold buffers keep their end between 8.3 and 9.3 ps without them by the
+  check's estimate (the worst paths through each buffer, wires as they
+  are).

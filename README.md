@@ -294,6 +294,11 @@ recovered layout signed off and recorded (run r21).
   links are longer than the releases', and its spare flops have their
   clocks tied: a fix that uses one must hang it on a leaf of the branch of
   the flops it joins.
+- The hold-buffer check judges need at the 8.3 ps margin plus the trim's
+  1 ps guard. At the bare margin, 25 of the 347 buffers keep their end
+  between 8.3 and 9.3 ps without them by the check's estimate; the trim
+  keeps them because taking one out routes its nets again, which cost an
+  end 0.7 ps on trial t4, after which the repair padded 503 ends (run r21).
 - The gate checks bind into the design, which sign-off's bench may not do,
   so they run in the project's own bench runs (`make lp-gate-checks`), not
   in sign-off's.
