@@ -243,6 +243,16 @@ Utilization is over the L-shaped core.
      - 0 router; deck passes (markers of the stock block's classes only)
      - 37,533 / 6,497.1 um2 with 504 spare cells
      - `r21_recorded_layout.rst <r21_recorded_layout.rst>`_
+   * - r22
+     - e9d575e (v1.5)
+     - release: all four layouts from a clean checkout, whole sign-off of all four with ``--release``, SIGNOFF PASS on each; all four DEFs equal to the earlier runs'; one own check of the recovered layout misses (release 1.4's full-load goal, listed)
+     - +37.8 (sign-off, recovered)
+     - 0
+     - +4.7 (sign-off, recovered)
+     - 0
+     - 0 router; deck passes (markers of the stock block's classes only)
+     - 37,533 / 6,497.1 um2 with 504 spare cells (recovered)
+     - `r22_release_1_5.rst <r22_release_1_5.rst>`_
 
 ``signoff.csv`` holds the figures that the sign-off command recorded on the
 last whole run (``make signoff SIGNOFF_FLAGS=--record``).

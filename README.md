@@ -38,9 +38,9 @@ changed the testbench alone, which is locked for these releases. Release
 Release 1.1 added a programmable output range (register `CLIP`) as an ECO
 on release 1.0's layout. All earlier releases stay buildable as they were:
 `make` rebuilds release 1.0's routed DEF (sha256 `40803ae4...cfd6`, as in
-runs r06 to r21), the ECO's (sha256 `5db84386...0329`, as in runs r08
-to r21) and the grade's (sha256 `0498401c...8cb4`, as in runs r12 to
-r21) unchanged.
+runs r06 to r22), the ECO's (sha256 `5db84386...0329`, as in runs r08
+to r22) and the grade's (sha256 `0498401c...8cb4`, as in runs r12 to
+r22) unchanged.
 
 ![Release 1.5's recovered layout: registers below the new gates by branch, the gates yellow (run r21)](runs/r21_gates.png)
 
@@ -49,13 +49,16 @@ directory slots orange, configuration blue, output ring pink, fill words
 olive; the five gates are the yellow squares. Drawn by `make
 lp-gates-picture`.
 
-This is **release 1.5**, built from the commit tagged `v1.5`. Its
-recovered layout was built, signed off with `--record` (SIGNOFF PASS, 29
-checks) and measured by every own check in run r21 at commit 58f9ded; the
-figures below come from runs r20 and r21. One own check misses and stands
-in `signoff/pending`: release 1.4's full-load goal, kept from release 1.4.
-The release run of all four layouts from a clean checkout with
-`--release` is recorded in the runs that follow r21 in `runs/runs.rst`.
+This is **release 1.5**, built from the commit tagged `v1.5` (commit
+e9d575e). Its recovered layout was built, signed off with `--record`
+(SIGNOFF PASS, 29 checks) and measured by every own check in run r21 at
+commit 58f9ded; the figures below come from runs r20 and r21. The release
+run r22 built all four layouts from a clean checkout of `v1.5` and signed
+each off with `--release`: SIGNOFF PASS on all four, the four routed DEFs
+equal to the earlier runs', and every own check passing but one. That one
+misses and stands in `signoff/pending`: release 1.4's full-load goal,
+kept from release 1.4. CI on a clean clone of commit 7e897aa: 21 steps
+passed, 35 minutes beside the release run's builds.
 Release 1.4 is tag `v1.4` (commit 610fe01, release run r19).
 
 ### Release 1.5, the idle floor
@@ -66,7 +69,7 @@ typical SPEF.
 
 | Target | Release 1.4 (r18) | Release 1.5 limit | Release 1.5 | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--record`, 29 checks | r21 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 30 checks, on all four layouts | r21, r22 |
 | Quarter-load share, own check / extracted | 38.5% / 39.2% | at most 37.0% in both | 36.0% / 36.7% | `recovery_targets`, r21 |
 | Idle power, own check / extracted | 1.408 / 1.617 mW | reported, at most 15% of full load | 0.864 / 1.047 mW (6.1% / 7.1%) | `power_ratio`, `recovery_targets`, r21 |
 | Full-load power, own check / extracted | 14.67 / 15.31 mW | at most 14.82 / 15.46 mW; release 1.4's goal 14.08 / 14.70 mW | 14.20 / 14.79 mW: ceilings met, release 1.4's goal missed (**listed miss**) | `recovery_targets`, r21 |
@@ -95,7 +98,7 @@ Release 1.4's recovered layout (routed DEF sha256
 `aa9e7991e513ae2f159f6352f538437b540d6262918cce577d01662e0e22087d`, runs
 r18 and r19) is rebuilt by `make lp-outputs` from a checkout of tag
 `v1.4`. Release 1.5's layout in the same configuration has the DEF sha256
-`9a6fe21bb3c94e1ff5cf24edb0aa6e9889444e931ccaf5526a55fad029f95d2e` (run r21).
+`9a6fe21bb3c94e1ff5cf24edb0aa6e9889444e931ccaf5526a55fad029f95d2e` (runs r21 and r22).
 
 Goals are set against release 1.1's figures measured again with the locked
 testbench (run r16). Own-check figures are on placement estimates,
@@ -398,10 +401,11 @@ RTL with coverage and mutants, its gate checks and port comparison with
 their bad cases, and for release 1.0, the grade and the recovered layout
 the flow through global placement with the floorplan check (and its bad
 cases on release 1.0), equivalence of the flow's last netlist with the
-RTL, and the early constraint check on the placed layout (about 25 minutes on an idle machine; 41 minutes were measured beside a sign-off run, run r21).
+RTL, and the early constraint check on the placed layout (about 25 minutes on an idle machine; 41 minutes were measured beside a sign-off run in run r21, and 35 minutes beside the release run's builds in run r22).
 `make signoff` builds every stage to the GDS and the hand-off views of
 release 1.0, the ECO of release 1.1, the grade and the recovered layout, and
-runs the whole sign-off and the own checks on each layout (about two hours;
+runs the whole sign-off and the own checks on each layout (3 h 12 min in
+run r22;
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
 `GRADE_SIGNOFF_FLAGS` and `LP_SIGNOFF_FLAGS` set the grade's and the
 recovered layout's flags apart). `make lp`, `make lp-outputs` and `make
