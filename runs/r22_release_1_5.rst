@@ -87,6 +87,10 @@ CI
 ``.ci/run`` on a clean clone of commit 7e897aa (the release commit with
 two later commits of records only), with an empty HOME, beside this run's
 builds: 21 passed, 0 failed, 35 min 24 s.
+After the run, on a clean clone of commit 569c94f (this record's first
+commit) with the machine otherwise idle: 21 passed, 0 failed, 34 min 25 s,
+of which the recovered layout's eight steps took 12.5 minutes (from the
+start of ``lp-bench`` to the end of ``lp-early``).
 
 Not run
 -------

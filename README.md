@@ -58,7 +58,8 @@ each off with `--release`: SIGNOFF PASS on all four, the four routed DEFs
 equal to the earlier runs', and every own check passing but one. That one
 misses and stands in `signoff/pending`: release 1.4's full-load goal,
 kept from release 1.4. CI on a clean clone of commit 7e897aa: 21 steps
-passed, 35 minutes beside the release run's builds.
+passed, 35 minutes beside the release run's builds; on commit 569c94f
+alone, 21 passed in 34 minutes.
 Release 1.4 is tag `v1.4` (commit 610fe01, release run r19).
 
 ### Release 1.5, the idle floor
@@ -401,7 +402,7 @@ RTL with coverage and mutants, its gate checks and port comparison with
 their bad cases, and for release 1.0, the grade and the recovered layout
 the flow through global placement with the floorplan check (and its bad
 cases on release 1.0), equivalence of the flow's last netlist with the
-RTL, and the early constraint check on the placed layout (about 25 minutes on an idle machine; 41 minutes were measured beside a sign-off run in run r21, and 35 minutes beside the release run's builds in run r22).
+RTL, and the early constraint check on the placed layout (34 minutes on an otherwise idle machine for commit 569c94f, of which 12.5 minutes are the recovered layout's steps; 41 minutes beside a sign-off run in run r21, and 35 minutes beside the release run's builds in run r22).
 `make signoff` builds every stage to the GDS and the hand-off views of
 release 1.0, the ECO of release 1.1, the grade and the recovered layout, and
 runs the whole sign-off and the own checks on each layout (3 h 12 min in
