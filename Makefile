@@ -48,6 +48,7 @@ include flow/spares.mk
 include scripts/regress.mk
 include scripts/recovery.mk
 include scripts/recovery_checks.mk
+include metal/metal.mk
 
 # SYNTHESIS
 $(eval $(call stage_inputs,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_INPUTS),$(SYNTH_SETTINGS)))
