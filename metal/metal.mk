@@ -47,4 +47,79 @@ metal-synth: $(METAL_DESIGN)
 metal-bench: $(METAL_DESIGN)
 	signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-metal-bench
 
+# RELEASE 1.5'S ROUTED DATABASE
+$(LP_FINAL): $(LP_DESIGN) FORCE
+	@$(LP_MAKE) final
+$(LP_BUILD)/final/$(TOP).def: $(LP_FINAL)
+
+# ECO
+# Spare cells of release 1.5 take the change, and the nets whose pins changed are routed again on M2 to M5; the
+# spare cells used are listed with their new connections. A second session times the result on extracted wires
+# and writes it out, with no repair.
+METAL_ROUTED := $(METAL_BUILD)/eco/$(TOP).odb
+METAL_CHANGES := $(METAL_BUILD)/eco/changes.tsv
+METAL_ENV = $(FLOW_ENV) DESIGN_BUILD=$(METAL_BUILD) FLOW_GRADE_SETTINGS=$(LP_SETTINGS) METAL_BUILD=$(METAL_BUILD) \
+  METAL_START=$(LP_FINAL)
+
+$(eval $(call stage_inputs,eco,$(LP_FINAL) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(LP_SETTINGS) metal/eco.tcl,,$(METAL_BUILD)))
+$(METAL_ROUTED): $(METAL_BUILD)/eco/inputs.sha256
+	$(METAL_ENV) $(PNR) metal/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
+	@grep -v '^  ' $(@D)/eco.txt | head -12
+$(METAL_CHANGES): $(METAL_ROUTED)
+
+$(eval $(call stage_inputs,final,$(METAL_ROUTED) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(LP_SETTINGS) metal/final.tcl \
+  metal/eco_diff.py $(LP_BUILD)/final/$(TOP).def,,$(METAL_BUILD)))
+$(METAL_FINAL): $(METAL_BUILD)/final/inputs.sha256
+	@mkdir -p $(@D)
+	$(METAL_ENV) $(PNR) metal/final.tcl > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
+	python3 metal/eco_diff.py $(LP_BUILD)/final/$(TOP).def $(METAL_BUILD)/final/$(TOP).def > $(@D)/changes.txt
+	@cat $(@D)/timing.txt $(@D)/changes.txt
+
+# PICTURE OF THE CHANGED AREA
+METAL_PICTURE := $(METAL_BUILD)/final/$(TOP)_eco_area.png
+$(METAL_PICTURE): $(METAL_FINAL) metal/area_picture.py $(FLOW_SCRIPTS)/unit_picture.py
+	python3 metal/area_picture.py $(METAL_BUILD)/final/$(TOP).def $(METAL_CHANGES) 900 $@ \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	  > $(@:.png=.txt)
+	@cat $(@:.png=.txt)
+
+# OUTPUTS, CHECKS AND EQUIVALENCE
+# Everything after the final database comes from release 1.0's rules on the metal folder. The checks learn the
+# used spares from the change list, which the hand-off carries beside the spares left.
+METAL_SPARES = SPARE_CHANGES=$(METAL_CHANGES)
+.PHONY: metal metal-outputs metal-checks metal-checks-cases metal-views-commit metal-eq metal-eq-cases metal-picture
+metal: $(METAL_FINAL)
+metal-picture: $(METAL_PICTURE)
+
+metal-outputs: $(METAL_FINAL) $(METAL_PICTURE) metal-synth
+	$(METAL_MAKE) gds routed-picture unit-picture views views-cases
+	$(METAL_MAKE) spares-view CHECK_LAYOUT=$(METAL_FINAL) $(METAL_SPARES)
+	cp $(METAL_CHANGES) $(METAL_BUILD)/views/$(TOP)_changes.tsv
+
+metal-checks: $(METAL_DESIGN)
+	$(METAL_MAKE) -k $(LP_CHECKS) CHECK_LAYOUT=$(METAL_FINAL) $(METAL_SPARES)
+
+metal-checks-cases: $(METAL_DESIGN)
+	$(METAL_MAKE) checks-cases check-scan-cases check-spares-cases check-recovery-cases CHECK_LAYOUT=$(METAL_FINAL) \
+	  $(METAL_SPARES)
+
+# The timing models, the spares left and the change list are kept in views/metal/.
+metal-views-commit: metal-outputs
+	@mkdir -p views/metal
+	cp $(METAL_BUILD)/views/*.lib $(METAL_BUILD)/views/$(TOP)_spares.tsv $(METAL_BUILD)/views/$(TOP)_changes.tsv views/metal/
+
+# The final netlist against the synthesized patched RTL, and a netlist with one spare input moved to the wrong
+# pin of its gate, which must be refused.
+metal-eq: $(METAL_FINAL) metal-synth
+	$(METAL_MAKE) eq
+
+METAL_BAD_NETLIST := $(METAL_BUILD)/eq_cases/wrong_pin.v
+metal-eq-cases: $(METAL_FINAL) metal-synth
+	@mkdir -p $(dir $(METAL_BAD_NETLIST))
+	python3 metal/wrong_pin.py $(METAL_BUILD)/final/$(TOP)_eq.v $(METAL_CHANGES) $(METAL_BAD_NETLIST)
+	@status=0; $(METAL_MAKE) eq EQ_NETLIST=$(METAL_BAD_NETLIST) EQ_DIR=$(METAL_BUILD)/eq_cases/eq \
+	  > $(METAL_BUILD)/eq_cases/eq.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "wrong_pin: proved equal, must be refused"; exit 1; fi; \
+	echo "wrong_pin: refused (exit $$status)"; tail -3 $(METAL_BUILD)/eq_cases/eq.log | sed 's/^/  /'
+
 endif
