@@ -8,6 +8,10 @@ CHECKS_DIR := $(DESIGN_BUILD)/checks
 # The placed layout until the flow writes its last one.
 CHECK_LAYOUT ?= $(call stage_odb,scan_stitch)
 
+# A layout changed in metal names the spare cells that took a function in a change list (a TSV file); the scan
+# and spare-cell checks read it. Empty for a layout without such a change.
+SPARE_CHANGES ?=
+
 GATED_MIN_PCT := 90
 SLVT_MAX_PCT := 28
 IDLE_MAX_PCT := 15
@@ -52,12 +56,13 @@ CHECK_ENV = PNR="$(PNR)" OPENROAD="$(OPENROAD)" SIM_RUN="$(SIM_RUN)" SIM_LIST="$
   PLATFORM_DIR=$(PLATFORM_DIR) TOP=$(TOP) MACROS="$(MACROS)" HTAPS=$(HTAPS) RTL_FILES="$(RTL_FILES)" \
   BENCH_TOP=$(BENCH_TOP) BENCH_FILES="$(BENCH_FILES)" PERIOD_NS=$(PERIOD_NS) FUNC_SDC=$(FUNC_SDC) \
   GATED_MIN_PCT=$(GATED_MIN_PCT) SLVT_MAX_PCT=$(SLVT_MAX_PCT) IDLE_MAX_PCT=$(IDLE_MAX_PCT) \
-  QUARTER_MAX_PCT=$(QUARTER_MAX_PCT)
+  QUARTER_MAX_PCT=$(QUARTER_MAX_PCT) SPARE_CHANGES=$(SPARE_CHANGES)
 
 # The result is kept only when the check passes.
 keep_result = > $@.new; status=$$?; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; else rm $@.new; exit 1; fi
 
-$(eval $(call stage_inputs,checks/scan,$(CHECK_LAYOUT) $(SIM_MODELS) $(wildcard scripts/scan_shift.*),))
+$(eval $(call stage_inputs,checks/scan,$(CHECK_LAYOUT) $(SIM_MODELS) $(SPARE_CHANGES) $(wildcard scripts/scan_shift.*) \
+  scripts/spare_changes.awk,))
 $(CHECKS_DIR)/scan/result.txt: $(CHECKS_DIR)/scan/inputs.sha256
 	@$(CHECK_ENV) scripts/scan_shift.sh $(CHECK_LAYOUT) $(CHECKS_DIR)/scan/run $(keep_result)
 
@@ -75,7 +80,7 @@ $(eval $(call stage_inputs,checks/shares,$(CHECK_NETLIST) $(wildcard scripts/net
 $(CHECKS_DIR)/shares/result.txt: $(CHECKS_DIR)/shares/inputs.sha256
 	@$(CHECK_ENV) scripts/netlist_shares.sh $(CHECK_NETLIST) $(CHECKS_DIR)/shares/run $(keep_result)
 
-.PHONY: check-scan check-reset check-power check-shares checks checks-cases
+.PHONY: check-scan check-reset check-power check-shares checks checks-cases check-scan-cases
 check-scan: $(CHECKS_DIR)/scan/result.txt
 check-reset: $(CHECKS_DIR)/reset/result.txt
 check-power: $(CHECKS_DIR)/power/result.txt
@@ -103,6 +108,22 @@ checks-cases: $(CHECK_LAYOUT) $(SIM_MODELS)
 	    power_*) $(CHECK_ENV) scripts/power_ratio.sh $$run --figures $$case ;; \
 	    shares_*) $(CHECK_ENV) scripts/netlist_shares.sh $$case $$run ;; \
 	  esac > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "$$case: exit $$status, must fail its check (exit 1)"; tail -3 $$log; exit 1; fi; \
+	  echo "$$case: refused"; tail -1 $$log | sed 's/^/  /'; \
+	done
+
+# Entries added to the layout's change list (scan_*.tsv), on the layout as it stands; each must fail the scan
+# check.
+check-scan-cases: $(CHECK_LAYOUT) $(SIM_MODELS) $(SPARE_CHANGES)
+	@mkdir -p $(CHECKS_DIR)/cases
+	@for case in tests/cases/scan_*.tsv; do \
+	  name=$$(basename $$case .tsv); run=$(CHECKS_DIR)/cases/$$name; log=$$run.log; \
+	  changes=$$case; \
+	  if [ -n "$(SPARE_CHANGES)" ]; then \
+	    changes=$$run.tsv; { cat $(SPARE_CHANGES); sed '0,/^instance\t/d' $$case; } > $$changes; \
+	  fi; \
+	  $(CHECK_ENV) SPARE_CHANGES=$$changes scripts/scan_shift.sh $(CHECK_LAYOUT) $$run > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "$$case: exit $$status, must fail its check (exit 1)"; tail -3 $$log; exit 1; fi; \
 	  echo "$$case: refused"; tail -1 $$log | sed 's/^/  /'; \

@@ -29,6 +29,7 @@ proc driver {net} {
 set table [open $out/chains.tsv w]
 puts $table "chain\tflops\tinversions\tstart"
 set chained 0
+set on_chain [dict create]
 for {set chain 0} {[set port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"} {incr chain} {
   set net [$port getNet]
   set flops 0
@@ -49,7 +50,12 @@ for {set chain 0} {[set port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"}
     dict set seen [$inst getName] 1
     set master [[$inst getMaster] getName]
     switch -glob -- $master {
-      SDF* { incr flops; incr inversions; set input SI }
+      SDF* {
+        incr flops
+        incr inversions
+        set input SI
+        dict set on_chain [$inst getName] $chain
+      }
       BUF* - HB* { set input A }
       INV* { incr inversions; set input A }
       default { set start "through_$master"; break }
@@ -61,20 +67,55 @@ for {set chain 0} {[set port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"}
 }
 close $table
 
-# Spare flops for later fixes belong to no chain.
+# SPARE FLOPS
+# An unused spare flop belongs to no chain. A spare flop that the change list names is a scan flop and must be
+# on a chain.
+set listed [dict create]
+if {[info exists ::env(SCAN_CHANGES)] && $::env(SCAN_CHANGES) ne ""} {
+  set file [open $::env(SCAN_CHANGES)]
+  foreach line [split [read -nonewline $file] \n] {
+    lassign [split $line \t] name group master
+    dict set listed $name $master
+  }
+  close $file
+}
+
+set problems {}
 set scan_flops 0
 set spare_flops 0
+set used_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    if {[string match spare_* [$inst getName]]} {
-      incr spare_flops
-    } else {
-      incr scan_flops
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    incr scan_flops
+  } elseif {[dict exists $listed $name]} {
+    incr scan_flops
+    incr used_flops
+  } else {
+    incr spare_flops
+    if {[dict exists $on_chain $name]} {
+      lappend problems "spare flop $name on chain [dict get $on_chain $name], not in the change list"
     }
   }
 }
+dict for {name master} $listed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    if {[string match SDF* $master]} {
+      lappend problems "listed flop $name not in the layout"
+    }
+  } elseif {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $on_chain $name]} {
+    lappend problems "listed flop $name on no chain"
+  }
+}
+
 set summary [open $out/flops.txt w]
 puts $summary "scan_flops $scan_flops"
 puts $summary "chained $chained"
 puts $summary "spare_flops $spare_flops"
+puts $summary "used_flops $used_flops"
+foreach text $problems {
+  puts $summary "problem $text"
+}
 close $summary

@@ -28,20 +28,37 @@ for file in $edits; do
 done
 mkdir -p "$out"
 report=$out/spares.txt
-rm -f "$report" "$out"/spares.tsv
+rm -f "$report" "$out"/spares.tsv "$out"/changes.tsv
 
-SPARE_LAYOUT=$layout SPARE_DIR=$out SPARE_EDITS="$edits" timeout 600 $tool "$script_dir"/spare_cells.tcl \
-  > "$out"/spares.log 2>&1 || cannot_run "layout step failed, see $out/spares.log"
+# USED SPARES
+changes=${SPARE_CHANGES:-}
+if [ -n "$changes" ]; then
+  [ -f "$changes" ] && [ -r "$changes" ] || cannot_run "no readable change list $changes"
+  if ! awk -f "$script_dir"/spare_changes.awk "$changes" > "$out"/changes.tsv 2> "$out"/changes.log; then
+    echo "spare_cells: FAIL change list $changes: $(head -3 "$out"/changes.log | paste -sd';' | sed 's/;/; /g')"
+    exit 1
+  fi
+fi
+
+SPARE_LAYOUT=$layout SPARE_DIR=$out SPARE_EDITS="$edits" SPARE_USED=${changes:+$out/changes.tsv} \
+  timeout 600 $tool "$script_dir"/spare_cells.tcl > "$out"/spares.log 2>&1 \
+  || cannot_run "layout step failed, see $out/spares.log"
 [ -s "$report" ] && [ -s "$out"/spares.tsv ] || cannot_run "layout step wrote no report or list"
 
 # FIGURES
 groups=0
+partial=0
+used=0
 kinds=""
 problems=()
 while read -r key rest; do
   case $key in
     group) groups=$((groups + 1)); read -r name x y count <<< "$rest"
       printf '  %s at %6.2f %6.2f um: %s cells\n' "$name" "$x" "$y" "$count" ;;
+    partial) partial=$((partial + 1)); read -r name left count <<< "$rest"
+      printf '  %s partly used: %s of %s cells left\n' "$name" "$left" "$count" ;;
+    used) used=$((used + 1)); IFS=$'\t' read -r name master function <<< "$rest"
+      printf '  used %s (%s): %s\n' "$name" "$master" "$function" ;;
     kind) kinds+="${rest/ /: }, " ;;
     area) read -r spare_area cell_area <<< "$rest" ;;
     distance) read -r distance far_x far_y <<< "$rest" ;;
@@ -60,8 +77,14 @@ read -r spare_area cell_area share area_ok distance_ok <<< "$(awk -v spare="$spa
   "${problems[@]}")
 [ "$area_ok" = 1 ] || problems=("spare area ${share}% over ${area_max}%" "${problems[@]}")
 
-figure="$groups groups, $cells spare cells (${kinds%, }), $spare_area um2 = $share% of $cell_area um2 of standard cells"
-figure+=" (at most $area_max%), farthest cell $distance um from a group's centre (at most $distance_max um)"
+if [ "$used" -eq 0 ]; then
+  figure="$groups groups, $cells spare cells (${kinds%, }), $spare_area um2 = $share% of $cell_area um2 of standard cells"
+  figure+=" (at most $area_max%), farthest cell $distance um from a group's centre (at most $distance_max um)"
+else
+  figure="$groups whole groups of $((groups + partial)), $cells spare cells left (${kinds%, }), $used used,"
+  figure+=" $spare_area um2 = $share% of $cell_area um2 of standard cells (at most $area_max%),"
+  figure+=" farthest cell $distance um from a whole group's centre (at most $distance_max um)"
+fi
 if [ ${#problems[@]} -gt 0 ]; then
   printf '  %s\n' "${problems[@]}" | head -20
   more=""

@@ -26,6 +26,18 @@ foreach edit [split [expr {[info exists ::env(SPARE_EDITS)] ? $::env(SPARE_EDITS
   source $edit
 }
 
+# USED SPARES
+# The change list of a metal fix names the spares that took a function; they are judged as standard cells.
+set used [dict create]
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  set file [open $::env(SPARE_USED)]
+  foreach line [split [read -nonewline $file] \n] {
+    lassign [split $line \t] name group master function connections
+    dict set used $name [list $group $master $function $connections]
+  }
+  close $file
+}
+
 # EXPECTED KINDS
 set expected [dict create tielo [list $spare_tie_low 1] tiehi [list $spare_tie_high 1]]
 foreach {kind master count high} $spare_kinds {
@@ -67,12 +79,13 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
   if {[$master isBlock] || [matches_any [concat $tap_master $fill_masters DECAP*] [$master getName]]} continue
-  if {![string match spare_* $name]} {
+  if {![string match spare_* $name] || [dict exists $used $name]} {
     lappend cells [centre $inst]
     set cell_area [expr {$cell_area + [area $inst]}]
-    continue
+    if {![string match spare_* $name]} continue
+  } else {
+    set spare_area [expr {$spare_area + [area $inst]}]
   }
-  set spare_area [expr {$spare_area + [area $inst]}]
   if {![regexp {^spare_(g[0-9]+)_([a-z][a-z0-9]*)(_[0-9]+)?$} $name -> group kind]} {
     problem "$name: name gives no group and kind"
     continue
@@ -88,9 +101,42 @@ foreach inst [$block getInsts] {
   dict lappend members $group $inst
 }
 
+# A listed cell must be a spare of the listed group and master, wired as listed.
+dict for {name entry} $used {
+  lassign $entry group master function connections
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    problem "$name: in the change list, no such instance"
+    continue
+  }
+  if {![dict exists $spares $name]} {
+    problem "$name: in the change list, not a spare cell"
+    continue
+  }
+  if {[lindex [dict get $spares $name] 1] ne $group} {
+    problem "$name: in the change list under group $group"
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    problem "$name: master [[$inst getMaster] getName], the change list gives $master"
+  }
+  foreach connection $connections {
+    lassign [split $connection =] pin listed_net
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      problem "$name: no pin $pin, which the change list connects"
+      continue
+    }
+    set net [expr {[$iterm getNet] eq "NULL" ? "none" : [string map {\\ {}} [[$iterm getNet] getName]]}]
+    if {$net ne [string map {\\ {}} $listed_net]} {
+      problem "$name: $pin on net $net, the change list gives $listed_net"
+    }
+  }
+}
+
 # CONNECTIONS
 # Every input is driven by a tie cell of its own group and nothing else, every output but a tie cell's is open,
-# and a tie cell drives spares of its own group alone.
+# and a tie cell drives spares of its own group alone. A listed spare is exempt, but fails if it still keeps
+# these rules, since it then took no function.
 proc spare_group {inst} {
   global spares
   set name [$inst getName]
@@ -103,9 +149,11 @@ set dont_touch_known [expr {[file extension $layout] ne ".def"}]
 dict for {name spare} $spares {
   lassign $spare inst group kind
   set flop [[$inst getMaster] isSequential]
-  if {$dont_touch_known && ![$inst isDoNotTouch]} {
+  set listed [dict exists $used $name]
+  if {$dont_touch_known && !$listed && ![$inst isDoNotTouch]} {
     problem "$name: not dont_touch"
   }
+  set before [llength $problems]
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
     set pin [[$iterm getMTerm] getName]
@@ -153,13 +201,25 @@ dict for {name spare} $spares {
       }
     }
   }
+  if {$listed} {
+    set wired [expr {[llength $problems] > $before}]
+    set problems [lrange $problems 0 [expr {$before - 1}]]
+    if {!$wired} {
+      problem "$name: in the change list, but still tied as an unused spare"
+    }
+  }
 }
 
 # GROUPS
 # A group stands at the mean of its cells' centres, and must hold every kind at least as often as the settings
-# give it.
+# give it. Only a group that no change touched counts.
 set centres {}
 foreach group [lsort -dictionary [dict keys $members]] {
+  set left [lmap inst [dict get $members $group] { expr {[dict exists $used [$inst getName]] ? [continue] : $inst} }]
+  if {[llength $left] < [llength [dict get $members $group]]} {
+    puts $report "partial $group [llength $left] [llength [dict get $members $group]]"
+    continue
+  }
   set xs 0.0
   set ys 0.0
   set counts [dict create]
@@ -184,7 +244,7 @@ foreach group [lsort -dictionary [dict keys $members]] {
 
 # COVERAGE
 if {$centres eq {}} {
-  problem "no spare groups"
+  problem "no whole spare groups"
 }
 set worst 0.0
 set worst_at {0 0}
@@ -207,6 +267,7 @@ puts $list "# Spare cells of the layout, their kind, cell and centre (um); writt
 puts $list "# scripts/spare_cells.sh (make check-spares)."
 puts $list "instance\tkind\tmaster\tx_um\ty_um\tgroup"
 foreach name [lsort -dictionary [dict keys $spares]] {
+  if {[dict exists $used $name]} continue
   lassign [dict get $spares $name] inst group kind
   dict incr counts $kind
   lassign [centre $inst] x y
@@ -218,6 +279,11 @@ foreach kind [dict keys $expected] {
 }
 puts $report [format "area %.3f %.3f" $spare_area $cell_area]
 puts $report [format "distance %.2f %.2f %.2f" $worst {*}$worst_at]
+foreach name [lsort -dictionary [dict keys $used]] {
+  if {![dict exists $spares $name]} continue
+  lassign [dict get $used $name] group master function
+  puts $report "used $name\t$master\t$function"
+}
 foreach text $problems {
   puts $report "problem $text"
 }
