@@ -11,7 +11,8 @@ the layout of run r10, and R39 to R44 from the testbench's seed regression
 and a reading of its allowances against the RTL (run r13). P1 to P5 come
 from a reading of the power and area recovery's job, and R45 to R54 from a
 review of its plan that worked its cases on the recovered layout of run r18
-and the trials of run r17. Bench runs are those of the specification's
+and the trials of run r17. E1 to E5 come from a reading of the metal-only
+ECO's plan (release 1.6). Bench runs are those of the specification's
 verification plan.
 
 .. list-table::
@@ -840,6 +841,54 @@ run.
      - The tree builder buffers behind each gate; sign-off's clock slew
        check covers the registers.
      - sign-off ``clocks`` (runs r20, r21)
+   * - E1
+     - The locked bench writes random data into bits 31:20 of ``MOTION``,
+       so bit 24 is set in about half of its writes, and its model ignores
+       the bit. On a picture with motion the renders behind such a write
+       deliver k = 15 in the factor field where the model expects the SAD's
+       factor, so the locked bench fails on the patched RTL, and a port
+       comparison that needs it passing on both sides fails too. Software
+       written for release 1.5 that sets the bit changes its picture.
+     - high
+     - The locked bench's runs on the patched RTL are recorded as they
+       fall (``make metal-locked-runs``). The metal bench models the bit,
+       the port comparison runs with its draws off (``+no_spatial``), and
+       the interface note and the integration notes say that the bit is now
+       taken.
+     - metal bench, ``make metal-port-compare`` and its bad case (run r23)
+   * - E2
+     - The scan-shift check leaves cells named as spares out of its
+       expected count, so a spliced spare flop gives one flop more than it
+       expects; the spare-cell check fails any spare whose inputs leave its
+       group's tie cells.
+     - medium
+     - Both read the ECO's change list. A listed spare flop on a chain
+       counts as a scan flop, the unused spares alone are judged, and both
+       give release 1.5's lines on release 1.5's layout.
+     - ``check-scan``, ``check-spares`` and their bad cases (run r23)
+   * - E3
+     - An equivalence step on the metal layout in CI needs release 1.5's
+       routed layout, which CI does not build.
+     - medium
+     - ``make metal-eq`` and ``make metal-eq-cases`` run in ``make
+       signoff``. CI keeps the metal bench with coverage and mutants and the
+       port comparison with its bad case.
+     - release run
+   * - E4
+     - The plan committed netlists and SPEF of the metal layout, which the
+       project keeps out of the repository.
+     - medium
+     - Only the timing models, the spares left and the change list are
+       committed (``views/metal/``). ``make`` builds the rest.
+     - sign-off ``views`` (``[[rebuilt]]``)
+   * - E5
+     - A temporal mode repeats a setting that exists: the largest SAD is
+       2 x ``HTAPS`` x 1023, at most 8,184, under a threshold of 8,191, so
+       that threshold gives k = 0 on every pixel.
+     - low
+     - One bit only, ``SPATIAL`` (k = 16). The interface note gives the
+       threshold for a fully temporal blend.
+     - metal bench's directed cases
 
 The review of the grade's timing plan also worked these cases on the layout
 of run r10, and they held:

@@ -208,8 +208,8 @@ Registers (all reset to 0 by ``rst_n``, but ``CLIP``):
      - parity of field n: field n holds the frame lines y with y mod 2 equal to this bit
    * - 0x08
      - ``MOTION``
-     - 12:0, 19:16
-     - motion threshold, motion shift
+     - 12:0, 19:16, 24
+     - motion threshold, motion shift, ``SPATIAL`` (release 1.6)
    * - 0x09
      - ``CLIP``
      - 9:0, 25:16
@@ -220,7 +220,13 @@ A write to another address, like a word with an unknown opcode, is dropped
 in the cycle after it is decoded and waits for no pixel in flight, so a
 render behind it that waits for the render ahead starts as if the write
 were not there.
-Release 1.0 has no ``CLIP`` register and ignores writes to 0x09. ``CLIP``
+Release 1.0 has no ``CLIP`` register and ignores writes to 0x09.
+Releases up to 1.5 ignore ``MOTION[24]``. From release 1.6 it is
+``SPATIAL``: software written for release 1.5 that sets the bit gets a
+different picture on release 1.6, and a block that never writes a one to
+bit 24 delivers exactly release 1.5's words. ``SPATIAL`` resets to 0 with
+the rest of ``MOTION`` on a compute reset, a fabric reset alone leaves it,
+and a ``MOTION`` write rewrites it with the other fields. ``CLIP``
 holds its reset value as stored, 0 in the low and 1023 in the high limit, so
 a block that never writes ``CLIP`` delivers exactly the samples of release
 1.0.
@@ -306,6 +312,12 @@ parity differs from P, and ``g = s1 >> 1``. The motion lines are
     k = min(16, max(0, SAD - threshold) >> shift)
 
 k is the blend factor in sixteenths: 0 is fully temporal, 16 fully spatial.
+With ``SPATIAL`` set (release 1.6), k = 16 on every pixel whatever the SAD,
+so every missing line is field n's line average alone. A fully temporal
+blend needs no bit of its own: the largest SAD is 2 x ``HTAPS`` x 1023
+(8,184 for ``HTAPS`` = 4), so a threshold of 8,191 gives k = 0 on every
+pixel. The output word's blend-factor field carries the k that was used,
+saturated at 15.
 
 Each row ``r = r_k`` gives one value per column c:
 

@@ -1771,3 +1771,204 @@ it also takes out a buffer that lies on no hold path at the fast corner.
 - Sign-off's mutant and coverage checks run on the patched RTL. Sign-off
   proves a gate held open through its test enable equal at the ports; the
   gate checks catch it.
+
+Release 1.6: spatial blend in metal
+===================================
+
+Release 1.6 adds ``SPATIAL``, bit 24 of ``MOTION`` (the interface note,
+sections Registers and Missing lines and motion), as a change of the kind
+that arrives after the base layers are committed. It is configuration
+``carmanah_mas_metal``: release 1.5's routed database, with spare cells of
+the recovered layout wired into the function and every cell left where it
+was. Only M1 to M5 and the vias between them change. Release 1.5's RTL,
+scripts and layout stay as they are, and ``make`` rebuilds its routed DEF
+unchanged.
+
+Function and RTL
+----------------
+
+``SPATIAL`` is a fifth field of the ``MOTION`` register in ``cm_cmd``, so
+it is written, reset and ordered exactly as the threshold and shift are. A
+``MOTION`` write waits in CD until ``ag_drained``, so no pixel in flight
+sees a new value. In ``cm_motion`` the factor that MD2 registers becomes 16
+whenever ``SPATIAL`` is set, and the output word's factor field, which is
+MD2's factor carried down the pipeline and saturated at 15, shows 15. No
+register or stage is added, so the latency stays 17 cycles. The RTL change
+is ``metal/spatial.patch``, applied after ``eco/rtl.patch`` and
+``lp/clock_gates.patch`` to a copy of the sources in
+``build/carmanah_mas_metal/src``.
+
+Where SPATIAL enters the factor
+-------------------------------
+
+The plan read setup slack at the slow corner on release 1.5's routed layout
+with extracted wires (``metal/plan.tcl``, run r23):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Bit 0
+     - Bit 1
+     - Bit 2
+     - Bit 3
+     - Bit 4
+   * - Input of the MD2 factor register (``md2_k`` D pins)
+     - 39.5
+     - 39.5
+     - 41.3
+     - 33.8
+     - 102.0
+   * - Between the register and the blend (paths from ``md2_k``)
+     - 59.5
+     - 60.8
+     - 44.2
+     - 60.6
+     - 161.0
+
+Slack is in ps. A select placed on either side costs a gate and a wire on
+every bit: at the register's input bit 3 would fall near 10 ps, under the
+configuration's goal of 26.7 ps, and between the register and the blend the
+select would drive each bit's eight to 27 loads from a spare cell. The
+synthesized netlist already forces bits 0 to 3 to zero through one term
+(``_22687_``, an OR3 that each bit's last gate takes directly), and bit 4
+has 102 ps to spare. So ``SPATIAL`` enters at the register's input through
+that term: it is ORed into the term's input with the most slack (pin C,
+80.8 ps, against 39.5 ps on A and 60.9 ps on B), and ORed into bit 4's next
+state at the register's D pin. The paths into bits 0 to 3 through pins A
+and B keep their length.
+
+Spare cells, nets and connections
+---------------------------------
+
+``metal/eco.tcl`` finds every object by query: the factor register and the
+term, the ``MOTION`` register's clock leaf, the reset select of bit 24 that
+the other zero-reset configuration registers share, the whole spare group
+nearest to the factor and ``MOTION`` registers (g21, 8.6 um from their
+common centre and the nearest group to each of them),
+the chain link into the ``MOTION`` register nearest to the spare flop, and
+a scan enable of that register. A release net that the change reroutes
+must have its wires on M1 to M5 alone, since its old wires are removed and
+it is routed again there; the query refuses any other. Bit 24's select
+(``_29074_``) runs on M6 and M7, so the spare takes the select's two inputs
+and repeats it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare of group g21
+     - Becomes
+     - Inputs
+     - Output drives
+   * - ``spare_g21_dff`` (SDFHx1)
+     - ``SPATIAL`` register, on the ``MOTION`` leaf ``clknet_0__09937_``
+     - D ``eco_spatial_next``, SE ``net3613``, SI ``_04179_``
+     - ``eco_spatial_n``: its inverter and ``threshold_q[1]``'s scan input
+   * - ``spare_g21_ao22``
+     - bit 24's reset select (AND, B inputs on the group's tie low)
+     - ``net3491`` (``cd_data_q[24]``), ``net2669`` (compute reset, inverted)
+     - ``eco_spatial_next``
+   * - ``spare_g21_inv_0``
+     - ``SPATIAL`` in true polarity
+     - ``eco_spatial_n``
+     - ``eco_spatial``
+   * - ``spare_g21_nor2_0``, ``spare_g21_inv_1``
+     - zero term's input C ORed with ``SPATIAL``
+     - ``_22673_``, ``eco_spatial``
+     - ``eco_factor_zero`` to ``_47543_`` pin C
+   * - ``spare_g21_nor2_1``, ``spare_g21_nand2_0``
+     - bit 4's next state ORed with ``SPATIAL`` (the NAND2's B on tie high)
+     - ``_22698_``, ``eco_spatial``
+     - ``eco_factor_top`` to ``md2_k[4]`` pin D
+
+Three release nets are cut: ``_04179_`` leaves ``threshold_q[1]``'s scan
+input, ``_22673_`` leaves the OR3's pin C and ``_22698_`` leaves
+``md2_k[4]``'s D. Seven are joined: the clock leaf, ``net3613``,
+``_04179_``, ``net3491``, ``net2669``, ``_22673_`` and ``_22698_``, and the
+group's two tie nets lose the pins that moved. With the seven new nets that
+makes 16 nets to route. The change list (``views/metal/``) names each used
+spare, its function and its connections, and the scan-shift and spare-cell
+checks read it.
+
+The spare flop sees exactly the edges of the ``MOTION`` flops, below the
+configuration gate and the ``MOTION`` leaf gate, whose enable contains the
+reset and the ``MOTION`` write. Its D is the same select of reset and data
+as theirs, so a compute reset alone clears it and a fabric reset alone
+leaves it. It joins chain 9 between ``threshold_q[2]`` and
+``threshold_q[1]``, with its scan enable on the ``MOTION`` register's own
+scan-enable net, so that chain grows from 581 to 582 flops.
+
+Routing
+-------
+
+The nets that the change touches lose their wires and are routed again,
+globally and in detail, with the global route held to M2 to M5 and the
+detailed route taking them first and keeping to their guides' layers
+(``-first_nets`` without timing). The router moves no other wire. A
+router limited to M5 reroutes every net that has wire above it, and was
+stopped (run r23). ``metal/eco_diff.py`` compares the ECO's DEF with release
+1.5's: cells, connections, wiring and the masks whose shapes change.
+``metal/final.tcl`` times the result on extracted wires and writes the
+database, DEF and netlists. It repairs nothing, because a metal-only change
+has no cell to add or size. Fill is cell fill only, and it stays: no cell
+moves, and the routing layers carry no metal fill in any release.
+
+Planned timing of the new paths (placement parasitics, before routing; in
+ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path end
+     - Setup, slow
+     - Hold, fast
+   * - ``spare_g21_dff`` D (from ``cd_data_q[24]`` and the reset)
+     - 492.3
+     - 88.5
+   * - ``spare_g21_dff`` SI (from ``threshold_q[2]``)
+     - 741.8
+     - 23.3
+   * - zero term through pin C into ``md2_k[0..3]``
+     - 31.7
+     - 52.7
+   * - ``md2_k[4]`` D through the bit 4 OR
+     - 46.0
+     - 32.9
+
+Goals and checks
+----------------
+
+The sign-off configuration ``signoff/carmanah_mas_metal.toml`` takes the
+locked limits and sets its goals before the ECO's first run: no cell added,
+removed, moved or resized, and at most 32 nets rerouted (the plan's 16 and
+an allowance of 16 for neighbours that the router moves, as it moved 27
+beside 208 touched nets in release 1.1's ECO). Its ``[frozen]`` table starts
+from release 1.5's routed DEF and keeps the base layers, ports, pins, pin
+order, outline and the clock tree with the spare flop excepted as the one
+new sink, and the layers V5 to M9 and Pad. Setup must keep 26.7 ps and hold
+must stay positive, as in release 1.5.
+
+- Sign-off's ``equiv`` compares the ECO's final netlist with the patched
+  RTL synthesized whole (``make metal-synth``), and ``rtl`` with the patched
+  RTL. ``make metal-eq`` proves the final netlist equal to that synthesized
+  netlist in ``make signoff`` (CI builds no routed layout), and ``make
+  metal-eq-cases`` must see it refuse a netlist with the AO22 spare's input
+  moved from A2 to B1.
+- The scan-shift check counts a spare flop of the change list that it
+  finds on a chain as a scan flop, and the spare-cell check judges the
+  unused spares alone and lists the used ones. Both give release 1.5's
+  lines on release 1.5's layout.
+- The metal bench is the locked bench with ``eco/tb.patch`` and its own
+  ``metal/tb.patch``. Its model takes ``SPATIAL``, its random runs draw
+  the bit, and ``+no_spatial`` keeps it at 0. Directed cases cover it on a
+  rotated picture with motion, a ``MOTION`` write between renders and one
+  queued behind a render in flight, each reset alone in mid-traffic, and a
+  ``MOTION`` write in the first cycle after each reset ends. Hand-made
+  mutants of the new logic must each be caught (``make metal-mutants``).
+- With ``+no_spatial`` every port transfer of the bench's runs equals
+  release 1.5's RTL, seed by seed, and a patch that moves one transfer must
+  make the comparison fail (``make metal-port-compare``, ``make
+  metal-port-compare-cases``).
+- The locked bench on the patched RTL writes random data to bit 24, which
+  its model ignores, so its runs that set the bit on a picture with motion
+  fail. ``make metal-locked-runs`` records which.
