@@ -22,9 +22,10 @@ METAL_MAKE = $(MAKE) --no-print-directory LAYOUT_STAGES=no DESIGN_BUILD=$(METAL_
 ifeq ($(DESIGN_BUILD),build/$(TOP))
 
 # SOURCES
-# The recovered layout's copy with the metal patches applied after its own.
+# The recovered layout's copy with the metal patches applied after its own. Sign-off's bench takes at most
+# twelve runs, so the directed SPATIAL run takes the idle run's place; the own power check still runs idle.
 $(LP_RTL_FILES) $(LP_BENCH_FILES): $(LP_DESIGN) ;
-$(eval $(call stage_inputs,src,$(LP_DESIGN) $(LP_RTL_FILES) $(LP_BENCH_FILES) $(METAL_PATCHES),$(LP_RTL_LIST) \
+$(eval $(call stage_inputs,src,$(LP_DESIGN) $(LP_RTL_FILES) $(LP_BENCH_FILES) $(METAL_PATCHES) metal/metal.mk,$(LP_RTL_LIST) \
   $(LP_BENCH_LIST),$(METAL_BUILD)))
 $(METAL_DESIGN): $(METAL_BUILD)/src/inputs.sha256
 	rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/tb
@@ -33,6 +34,7 @@ $(METAL_DESIGN): $(METAL_BUILD)/src/inputs.sha256
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	  d["files"] = ["$(METAL_SRC)/" + f for f in sys.argv[2].split()]; \
 	  d["bench"]["files"] = ["$(METAL_SRC)/" + f for f in sys.argv[3].split()]; \
+	  d["bench"]["plusargs"] = [p if p != "+test=idle" else "+test=spatial" for p in d["bench"]["plusargs"]]; \
 	  json.dump(d, open(sys.argv[4], "w"), indent=2)' $(LP_DESIGN) "$(LP_RTL_LIST)" "$(LP_BENCH_LIST)" $@
 
 .PHONY: metal-design metal-synth metal-bench
