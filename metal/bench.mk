@@ -14,7 +14,7 @@ metal-mutants: $(METAL_DESIGN) $(SIM_MODELS)
 	  MUTANT_RUNS="$(METAL_MUTANT_RUNS)" metal/mutants.sh $(METAL_BUILD)/mutants
 
 metal-locked-runs: $(METAL_DESIGN) $(SIM_MODELS)
-	@$(METAL_SIM_ENV) BENCH_FILES="$(LP_BENCH_FILES)" DESIGN_JSON=$(METAL_DESIGN) \
+	@$(METAL_SIM_ENV) BENCH_FILES="$(LP_BENCH_FILES)" DESIGN_JSON=$(LP_DESIGN) \
 	  metal/locked_runs.sh $(METAL_BUILD)/locked_runs
 
 endif
