@@ -618,7 +618,7 @@ run.
        equal ``lp1`` within 0.001 mW).
      - high
      - Both power goals stay in the own check and fail there; the miss is
-       listed in ``signoff/pending`` and the README with the recovered
+       listed in ``signoff/pending`` and the release note with the recovered
        layout's figures, the trials of run r17 and findings R45 and R46 as
        the reason.
      - own check ``recovery_targets``

@@ -13,7 +13,7 @@ common flow files, and their routed DEFs kept their checksums
 .. image:: r10_units.png
    :width: 800
 
-The grade's placement by unit (colours as in the README). The pins are
+The grade's placement by unit (colours as in the release note, section Release 1.2). The pins are
 release 1.0's, and the banks stand where release 1.0 has them. The placer
 put the logic in the same order along the data flow as in release 1.0,
 with two shifts: the fill FIFO (olive) moved east of the fill pins, to the
