@@ -1894,7 +1894,7 @@ The spare flop sees exactly the edges of the ``MOTION`` flops, below the
 configuration gate and the ``MOTION`` leaf gate, whose enable contains the
 reset and the ``MOTION`` write. Its D is the same select of reset and data
 as theirs, so a compute reset alone clears it and a fabric reset alone
-leaves it. It joins chain 9 between ``threshold_q[2]`` and
+leaves it. It joins chain 11 between ``threshold_q[2]`` and
 ``threshold_q[1]``, with its scan enable on the ``MOTION`` register's own
 scan-enable net, so that chain grows from 581 to 582 flops.
 
