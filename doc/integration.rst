@@ -447,3 +447,35 @@ neighbours on the ungated tree by the gate and its branch.
   before the registers').
 - Scan shift opens every gate through ``scan_en``, so the chains and the
   capture mask are as in release 1.4.
+
+Release 1.6: SPATIAL in metal
+-----------------------------
+
+Release 1.6 takes bit 24 of ``MOTION`` as ``SPATIAL`` (the interface note,
+section Registers). Releases up to 1.5 ignore the bit, so software that
+was written for them and sets it gets a different picture on release 1.6.
+A block whose software never writes a one to bit 24 delivers exactly
+release 1.5's words, and every port transfer of the bench's runs falls in
+release 1.5's cycle.
+
+The change is in M1 to M5 and the vias between them alone. Every cell,
+fill included, keeps release 1.5's master and place, and M6 to M9, the
+supply grid and the pins are release 1.5's shapes, so the abstract, the
+outline and the top's power connection are unchanged. The timing models,
+the spares left and the ECO's change list are in ``views/metal/``, and
+the power report at the typical corner equals release 1.5's to 0.001 mW.
+
+- The ``SPATIAL`` flop is spare flop ``spare_g21_dff`` on the ``MOTION``
+  register's clock leaf, in scan chain 11 between ``threshold_q[2]`` and
+  ``threshold_q[1]``. That chain now holds 582 flops, the others 580 or
+  581, so a tester's pattern for chain 11 is one bit longer, and the chain
+  keeps release 1.5's inversion count plus one.
+- A second metal fix may use the 35 whole groups (g00 to g20 and g22 to
+  g35, 490 cells) and the seven cells of group g21 that this change left
+  on their ties: ``nand2_1``, ``aoi21``, ``oai21``, ``xor2``, ``buf`` and
+  the two tie cells, which also feed the used cells' unused inputs. Every
+  standard cell lies within 23.5 um of a whole group's centre.
+- The used spares are listed in ``views/metal/carmanah_mas_changes.tsv``
+  with their new function and nets. A second fix must read both files, and
+  add its cells to the change list, since the project's scan and spare
+  checks take the used spares from it.
