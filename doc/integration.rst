@@ -468,8 +468,9 @@ the power report at the typical corner equals release 1.5's to 0.001 mW.
 - The ``SPATIAL`` flop is spare flop ``spare_g21_dff`` on the ``MOTION``
   register's clock leaf, in scan chain 11 between ``threshold_q[2]`` and
   ``threshold_q[1]``. That chain now holds 582 flops, the others 580 or
-  581, so a tester's pattern for chain 11 is one bit longer, and the chain
-  keeps release 1.5's inversion count plus one.
+  581, so a tester's pattern for chain 11 is one bit longer. Each scan
+  flop's output is inverted, so with an even count the chain's scan output
+  now carries its input uninverted.
 - A second metal fix may use the 35 whole groups (g00 to g20 and g22 to
   g35, 490 cells) and the seven cells of group g21 that this change left
   on their ties: ``nand2_1``, ``aoi21``, ``oai21``, ``xor2``, ``buf`` and
