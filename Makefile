@@ -49,6 +49,8 @@ include scripts/regress.mk
 include scripts/recovery.mk
 include scripts/recovery_checks.mk
 include metal/metal.mk
+include metal/compare.mk
+include metal/bench.mk
 
 # SYNTHESIS
 $(eval $(call stage_inputs,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_TOOL_INPUTS),$(SYNTH_SETTINGS)))
@@ -83,41 +85,99 @@ early: $(EARLY_INPUT)
 
 # FULL SIGN-OFF
 # From a clean checkout: every stage to the GDS and the hand-off views of release 1.0, of the ECO of release 1.1,
-# of the 1.25 GHz grade and of the recovered layout, then for each layout the sign-off command and the own
-# checks. All eight run even when another fails; the target fails if any does. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv, and SIGNOFF_FLAGS=--release runs the release bars. The grade and the recovered layout take
-# GRADE_SIGNOFF_FLAGS and LP_SIGNOFF_FLAGS, the same by default, so that a layout with an open item can run
-# without the release bars while the releases keep them.
+# of the 1.25 GHz grade, of the recovered layout and of its metal-only ECO, one after the other. Then the five
+# layouts' sign-offs and own checks run side by side, each group into its own log under build/signoff-logs, and
+# every group runs even when another fails; the target fails if any does. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv, and SIGNOFF_FLAGS=--release runs the release bars. The grade, the recovered layout and the
+# metal layout take GRADE_SIGNOFF_FLAGS, LP_SIGNOFF_FLAGS and METAL_SIGNOFF_FLAGS, the same by default, so that a
+# layout with an open item can run without the release bars while the releases keep them. Each sign-off takes
+# SIGNOFF_GROUP_JOBS threads: five groups of three fill the machine's 15 cores. The metal group's equivalence
+# steps take the built layout and sources as they are (-o), so that no group rewrites another's input hashes.
 SIGNOFF_FLAGS ?=
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+METAL_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_GROUP_JOBS ?= 3
+SIGNOFF_LOGS := build/signoff-logs
 .PHONY: signoff
-signoff: $(FINAL_GDS) $(ROUTED_PICTURE) $(UNIT_PICTURE) views views-cases eco-outputs grade-outputs lp-outputs
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks CHECK_LAYOUT=$(call stage_odb,final) || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(ECO_MAKE) checks CHECK_LAYOUT=$(ECO_FINAL) || status=1; \
-	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS) || status=1; \
-	$(GRADE_MAKE) checks CHECK_LAYOUT=$(GRADE_FINAL) || status=1; \
-	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) $(LP_SIGNOFF_FLAGS) || status=1; \
-	$(LP_MAKE) -k $(LP_CHECKS) CHECK_LAYOUT=$(LP_FINAL) || status=1; \
+signoff: $(FINAL_GDS) $(ROUTED_PICTURE) $(UNIT_PICTURE) views views-cases eco-outputs grade-outputs lp-outputs \
+  metal-outputs
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	jobs="-j $(SIGNOFF_GROUP_JOBS)"; threads="TOOL_THREADS=$(SIGNOFF_GROUP_JOBS) HOLD_THREADS=1"; \
+	{ status=0; signoff run $(SIGNOFF_CONFIG) $$jobs $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory $$threads checks CHECK_LAYOUT=$(call stage_odb,final) || status=1; \
+	  exit $$status; } > $(SIGNOFF_LOGS)/base.log 2>&1 & \
+	{ status=0; signoff run $(ECO_CONFIG) $$jobs $(SIGNOFF_FLAGS) || status=1; \
+	  $(ECO_MAKE) $$threads checks CHECK_LAYOUT=$(ECO_FINAL) || status=1; \
+	  exit $$status; } > $(SIGNOFF_LOGS)/clip.log 2>&1 & \
+	{ status=0; signoff run $(GRADE_CONFIG) $$jobs $(GRADE_SIGNOFF_FLAGS) || status=1; \
+	  $(GRADE_MAKE) $$threads checks CHECK_LAYOUT=$(GRADE_FINAL) || status=1; \
+	  exit $$status; } > $(SIGNOFF_LOGS)/grade.log 2>&1 & \
+	{ status=0; signoff run $(LP_CONFIG) $$jobs $(LP_SIGNOFF_FLAGS) || status=1; \
+	  $(LP_MAKE) $$threads -k $(LP_CHECKS) CHECK_LAYOUT=$(LP_FINAL) || status=1; \
+	  exit $$status; } > $(SIGNOFF_LOGS)/lp.log 2>&1 & \
+	{ status=0; signoff run $(METAL_CONFIG) $$jobs $(METAL_SIGNOFF_FLAGS) || status=1; \
+	  $(METAL_MAKE) $$threads -k $(LP_CHECKS) CHECK_LAYOUT=$(METAL_FINAL) $(METAL_SPARES) || status=1; \
+	  $(MAKE) --no-print-directory $$threads -o $(METAL_FINAL) -o $(METAL_DESIGN) metal-eq metal-eq-cases || status=1; \
+	  exit $$status; } > $(SIGNOFF_LOGS)/metal.log 2>&1 & \
+	wait; status=0; \
+	for group in base clip grade lp metal; do \
+	  echo "=== $$group"; grep -E '^SIGNOFF|^[a-z_]+: (PASS|FAIL)|^equivalence|^wrong_pin' $(SIGNOFF_LOGS)/$$group.log; \
+	done; \
+	for group in base clip grade lp metal; do \
+	  grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/$$group.log || status=1; \
+	  ! grep -qE '^[a-z_]+: FAIL|^make.*Error' $(SIGNOFF_LOGS)/$$group.log || status=1; \
+	done; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# Every step runs even after a failure, so that one run shows all of them; the last line counts them.
-CI_STEPS := bench eco-bench place check-floorplan check-floorplan-cases eq early \
-  grade-bench grade-place grade-check-floorplan grade-eq grade-early \
-  lp-bench lp-gate-checks lp-gate-checks-cases lp-port-compare lp-port-compare-cases lp-place lp-check-floorplan \
-  lp-eq lp-early
+# The steps of each configuration run in order, the four configurations side by side. Every step runs even after
+# a failure, each into its own log, and the last line counts them.
+CI_BASE_STEPS := bench eco-bench place check-floorplan check-floorplan-cases eq early
+CI_GRADE_STEPS := grade-bench grade-place grade-check-floorplan grade-eq grade-early
+CI_LP_STEPS := lp-bench lp-gate-checks lp-gate-checks-cases lp-port-compare lp-port-compare-cases lp-place \
+  lp-check-floorplan lp-eq lp-early
+CI_METAL_STEPS := metal-bench metal-mutants metal-port-compare metal-port-compare-cases
+CI_GROUPS := BASE GRADE LP METAL
+CI_STEPS := $(foreach group,$(CI_GROUPS),$(CI_$(group)_STEPS))
+CI_DIR := build/ci
+
+# Cores of each group, 15 in all, the machine's count. A group's sign-off runs, synthesis, placement and prover
+# take that many; the gate checks, port comparisons and mutants run half as many simulations, since each takes two
+# threads.
+CI_BASE_CORES := 4
+CI_GRADE_CORES := 3
+CI_LP_CORES := 4
+CI_METAL_CORES := 4
+
+# The sources that several groups read are built first. The groups' makes then take them as they are (-o),
+# because each make rewrites the input hashes of every source stage it visits, and two makes doing so at once
+# can rebuild a source folder under a running step.
+CI_SOURCES := $(ECO_SRC)/design.json $(GRADE_DESIGN) $(LP_DESIGN) $(METAL_DESIGN) $(SIM_MODELS)
+ci_group_make = env PORT_JOBS=$$(($(CI_$(1)_CORES) / 2)) GATE_JOBS=$$(($(CI_$(1)_CORES) / 2)) \
+  MUTANT_JOBS=$$(($(CI_$(1)_CORES) / 2)) $(MAKE) --no-print-directory $(addprefix -o ,$(CI_SOURCES)) \
+  SIGNOFF_JOBS=$(CI_$(1)_CORES) TOOL_THREADS=$(CI_$(1)_CORES)
 
 .PHONY: ci
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR); \
+	run_step() { \
+	  local step=$$1 start=$$SECONDS result=passed; \
+	  shift; \
+	  "$$@" > $(CI_DIR)/$$step.log 2>&1 < /dev/null || result=FAILED; \
+	  echo "$$result $$((SECONDS - start))" > $(CI_DIR)/$$step.result; \
+	  echo "ci: $$step $$result after $$((SECONDS - start)) s"; \
+	}; \
+	run_step sources $(MAKE) --no-print-directory $(CI_SOURCES); \
+	$(foreach group,$(CI_GROUPS),for step in $(CI_$(group)_STEPS); do \
+	  run_step $$step $(call ci_group_make,$(group)) $$step; done & ) \
+	wait; \
+	passed=0; failed=0; \
+	for step in sources $(CI_STEPS); do \
+	  read result took < $(CI_DIR)/$$step.result 2> /dev/null || { result=FAILED; took=0; }; \
+	  printf '=== %s %s %d:%02d\n' $$step $$result $$((took / 60)) $$((took % 60)); \
+	  if [ $$result = passed ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); tail -n 30 $(CI_DIR)/$$step.log; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -21,6 +21,7 @@ seeds=$PORT_SEEDS
 jobs=$PORT_JOBS
 limit=$PORT_TIMEOUT
 patch_file=${PORT_RTL_PATCH:-}
+plusargs=${PORT_PLUSARGS:-}
 
 here=$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)
 root=$(dirname "$here")
@@ -109,16 +110,16 @@ run_one() {
     *) arguments="+test=$run" ;;
   esac
   start=${EPOCHREALTIME/./}
-  timeout -k 30 "$limit" $SIM_RUN $SIM_LIST "$out/$side/$list.f" $SIM_TOP "$top" $arguments +period_ns="$PERIOD_NS" \
-    +port_log="$out/$side/$run.ports" > "$out/$side/$run.log" 2>&1 < /dev/null
+  timeout -k 30 "$limit" $SIM_RUN $SIM_LIST "$out/$side/$list.f" $SIM_TOP "$top" $arguments $plusargs \
+    +period_ns="$PERIOD_NS" +port_log="$out/$side/$run.ports" > "$out/$side/$run.log" 2>&1 < /dev/null
   status=$?
   echo "$status $(((${EPOCHREALTIME/./} - start) / 1000))" > "$out/$side/$run.status"
 }
 export -f run_one
-export out limit SIM_RUN SIM_LIST SIM_TOP BENCH_TOP PERIOD_NS
+export out limit plusargs SIM_RUN SIM_LIST SIM_TOP BENCH_TOP PERIOD_NS
 
 count=$(wc -w <<< "$runs")
-echo "port_compare: $count runs on each RTL, $jobs at a time, in $out"
+echo "port_compare: $count runs on each RTL, $jobs at a time, in $out${plusargs:+, with $plusargs}"
 started=${EPOCHREALTIME/./}
 for run in $runs; do
   echo "old $run"
