@@ -102,31 +102,27 @@ SIGNOFF_LOGS := build/signoff-logs
 .PHONY: signoff
 signoff: $(FINAL_GDS) $(ROUTED_PICTURE) $(UNIT_PICTURE) views views-cases eco-outputs grade-outputs lp-outputs \
   metal-outputs
-	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); pids=; \
 	jobs="-j $(SIGNOFF_GROUP_JOBS)"; threads="TOOL_THREADS=$(SIGNOFF_GROUP_JOBS) HOLD_THREADS=1"; \
 	{ status=0; signoff run $(SIGNOFF_CONFIG) $$jobs $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory $$threads checks CHECK_LAYOUT=$(call stage_odb,final) || status=1; \
-	  exit $$status; } > $(SIGNOFF_LOGS)/base.log 2>&1 & \
+	  exit $$status; } > $(SIGNOFF_LOGS)/base.log 2>&1 & pids="$$pids $$!"; \
 	{ status=0; signoff run $(ECO_CONFIG) $$jobs $(SIGNOFF_FLAGS) || status=1; \
 	  $(ECO_MAKE) $$threads checks CHECK_LAYOUT=$(ECO_FINAL) || status=1; \
-	  exit $$status; } > $(SIGNOFF_LOGS)/clip.log 2>&1 & \
+	  exit $$status; } > $(SIGNOFF_LOGS)/clip.log 2>&1 & pids="$$pids $$!"; \
 	{ status=0; signoff run $(GRADE_CONFIG) $$jobs $(GRADE_SIGNOFF_FLAGS) || status=1; \
 	  $(GRADE_MAKE) $$threads checks CHECK_LAYOUT=$(GRADE_FINAL) || status=1; \
-	  exit $$status; } > $(SIGNOFF_LOGS)/grade.log 2>&1 & \
+	  exit $$status; } > $(SIGNOFF_LOGS)/grade.log 2>&1 & pids="$$pids $$!"; \
 	{ status=0; signoff run $(LP_CONFIG) $$jobs $(LP_SIGNOFF_FLAGS) || status=1; \
 	  $(LP_MAKE) $$threads -k $(LP_CHECKS) CHECK_LAYOUT=$(LP_FINAL) || status=1; \
-	  exit $$status; } > $(SIGNOFF_LOGS)/lp.log 2>&1 & \
+	  exit $$status; } > $(SIGNOFF_LOGS)/lp.log 2>&1 & pids="$$pids $$!"; \
 	{ status=0; signoff run $(METAL_CONFIG) $$jobs $(METAL_SIGNOFF_FLAGS) || status=1; \
 	  $(METAL_MAKE) $$threads -k $(LP_CHECKS) CHECK_LAYOUT=$(METAL_FINAL) $(METAL_SPARES) || status=1; \
 	  $(MAKE) --no-print-directory $$threads -o $(METAL_FINAL) -o $(METAL_DESIGN) metal-eq metal-eq-cases || status=1; \
-	  exit $$status; } > $(SIGNOFF_LOGS)/metal.log 2>&1 & \
-	wait; status=0; \
+	  exit $$status; } > $(SIGNOFF_LOGS)/metal.log 2>&1 & pids="$$pids $$!"; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for group in base clip grade lp metal; do \
-	  echo "=== $$group"; grep -E '^SIGNOFF|^[a-z_]+: (PASS|FAIL)|^equivalence|^wrong_pin' $(SIGNOFF_LOGS)/$$group.log; \
-	done; \
-	for group in base clip grade lp metal; do \
-	  grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/$$group.log || status=1; \
-	  ! grep -qE '^[a-z_]+: FAIL|^make.*Error' $(SIGNOFF_LOGS)/$$group.log || status=1; \
+	  echo "=== $$group"; grep -E '^SIGNOFF|^[a-z_]+: (PASS|FAIL|refused|proved)|^equivalence' $(SIGNOFF_LOGS)/$$group.log; \
 	done; \
 	exit $$status
 

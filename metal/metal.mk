@@ -25,8 +25,8 @@ ifeq ($(DESIGN_BUILD),build/$(TOP))
 # The recovered layout's copy with the metal patches applied after its own. Sign-off's bench takes at most
 # twelve runs, so the directed SPATIAL run takes the idle run's place; the own power check still runs idle.
 $(LP_RTL_FILES) $(LP_BENCH_FILES): $(LP_DESIGN) ;
-$(eval $(call stage_inputs,src,$(LP_DESIGN) $(LP_RTL_FILES) $(LP_BENCH_FILES) $(METAL_PATCHES) metal/metal.mk,$(LP_RTL_LIST) \
-  $(LP_BENCH_LIST),$(METAL_BUILD)))
+$(eval $(call stage_inputs,src,$(LP_DESIGN) $(LP_RTL_FILES) $(LP_BENCH_FILES) $(METAL_PATCHES),$(LP_RTL_LIST) \
+  $(LP_BENCH_LIST) spatial for idle,$(METAL_BUILD)))
 $(METAL_DESIGN): $(METAL_BUILD)/src/inputs.sha256
 	rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/tb
 	cd $(LP_SRC) && cp --parents $(LP_RTL_LIST) $(LP_BENCH_LIST) $(abspath $(METAL_SRC))/
@@ -110,18 +110,20 @@ metal-views-commit: metal-outputs
 	@mkdir -p views/metal
 	cp $(METAL_BUILD)/views/*.lib $(METAL_BUILD)/views/$(TOP)_spares.tsv $(METAL_BUILD)/views/$(TOP)_changes.tsv views/metal/
 
-# The final netlist against the synthesized patched RTL, and a netlist with one spare input moved to the wrong
-# pin of its gate, which must be refused.
+# The final netlist against the synthesized patched RTL, and two netlists with one wrong connection each, which
+# must be refused: the spare flop's data and scan inputs swapped, and the zero term's input back on its old net.
+METAL_EQ_CASES := wrong_pin zero_dropped
 metal-eq: $(METAL_FINAL) metal-synth
 	$(METAL_MAKE) eq
 
-METAL_BAD_NETLIST := $(METAL_BUILD)/eq_cases/wrong_pin.v
 metal-eq-cases: $(METAL_FINAL) metal-synth
-	@mkdir -p $(dir $(METAL_BAD_NETLIST))
-	python3 metal/wrong_pin.py $(METAL_BUILD)/final/$(TOP)_eq.v $(METAL_CHANGES) $(METAL_BAD_NETLIST)
-	@status=0; $(METAL_MAKE) eq EQ_NETLIST=$(METAL_BAD_NETLIST) EQ_DIR=$(METAL_BUILD)/eq_cases/eq \
-	  > $(METAL_BUILD)/eq_cases/eq.log 2>&1 || status=$$?; \
-	if [ $$status -eq 0 ]; then echo "wrong_pin: proved equal, must be refused"; exit 1; fi; \
-	echo "wrong_pin: refused (exit $$status)"; tail -3 $(METAL_BUILD)/eq_cases/eq.log | sed 's/^/  /'
+	@mkdir -p $(METAL_BUILD)/eq_cases
+	@for case in $(METAL_EQ_CASES); do \
+	  netlist=$(METAL_BUILD)/eq_cases/$$case.v; log=$(METAL_BUILD)/eq_cases/$$case.log; \
+	  python3 metal/eq_cases.py $$case $(METAL_BUILD)/final/$(TOP)_eq.v $(METAL_CHANGES) $$netlist || exit 1; \
+	  status=0; $(METAL_MAKE) eq EQ_NETLIST=$$netlist EQ_DIR=$(METAL_BUILD)/eq_cases/$$case > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "$$case: proved equal, must be refused"; exit 1; fi; \
+	  echo "$$case: refused (exit $$status)"; grep -m1 -i 'verdict' $$log | sed 's/^/  /'; \
+	done
 
 endif

@@ -75,7 +75,7 @@ $(eval $(call stage_inputs,checks/power,$(CHECK_NETLIST) $(CHECK_DEF) $(SIM_MODE
 $(CHECKS_DIR)/power/result.txt: $(CHECKS_DIR)/power/inputs.sha256
 	@$(CHECK_ENV) scripts/power_ratio.sh $(CHECKS_DIR)/power/run $(CHECK_NETLIST) $(CHECK_DEF) $(keep_result)
 
-$(eval $(call stage_inputs,checks/shares,$(CHECK_NETLIST) $(wildcard scripts/netlist_shares.*),\
+$(eval $(call stage_inputs,checks/shares,$(CHECK_NETLIST) $(SPARE_CHANGES) $(wildcard scripts/netlist_shares.*),\
   $(GATED_MIN_PCT) $(SLVT_MAX_PCT)))
 $(CHECKS_DIR)/shares/result.txt: $(CHECKS_DIR)/shares/inputs.sha256
 	@$(CHECK_ENV) scripts/netlist_shares.sh $(CHECK_NETLIST) $(CHECKS_DIR)/shares/run $(keep_result)

@@ -43,6 +43,16 @@ proc clock_source {iterm} {
 }
 
 # Spare cells for later fixes are counted apart: they are no part of the function and their clock pins are tied.
+# Those that a change in metal wired in (the change list's first column) count as function.
+set used_spares {}
+if {[info exists ::env(SPARE_CHANGES)] && $::env(SPARE_CHANGES) ne ""} {
+  set file [open $::env(SPARE_CHANGES)]
+  foreach line [split [read $file] \n] {
+    if {$line eq "" || [string match #* $line] || [string match instance\t* $line]} continue
+    lappend used_spares [lindex [split $line \t] 0]
+  }
+  close $file
+}
 set cells 0
 set spares 0
 set slvt 0
@@ -53,7 +63,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {[lsearch -exact {CORE CORE_TIEHIGH CORE_TIELOW} [$master getType]] < 0} continue
-  if {[string match spare_* [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] && [lsearch -exact $used_spares [$inst getName]] < 0} {
     incr spares
     continue
   }

@@ -52,6 +52,17 @@ def report_figures(path):
     return {run: (power[run], annotation[run]) for run in RUNS}
 
 
+# Spares that a change in metal wired in, from the change list that SPARE_CHANGES names, count as function.
+def used_spares():
+    path = os.environ.get("SPARE_CHANGES", "")
+    if not path:
+        return set()
+    if not os.path.isfile(path):
+        cannot_run(f"no change list {path}")
+    return {line.split("\t")[0] for line in open(path)
+            if line.strip() and not line.startswith(("#", "instance\t"))}
+
+
 def layout_area(layout, lefs, macros):
     for lef in lefs:
         if not os.path.isfile(lef):
@@ -73,7 +84,7 @@ def layout_area(layout, lefs, macros):
         name, master = match.groups()
         if master in macros or PHYSICAL.match(master):
             continue
-        if name.startswith("spare_"):
+        if name.startswith("spare_") and name not in used_spares():
             spares += 1
             continue
         if master not in sizes:
