@@ -12,7 +12,8 @@ and a reading of its allowances against the RTL (run r13). P1 to P5 come
 from a reading of the power and area recovery's job, and R45 to R54 from a
 review of its plan that worked its cases on the recovered layout of run r18
 and the trials of run r17. E1 to E5 come from a reading of the metal-only
-ECO's plan (release 1.6). Bench runs are those of the specification's
+ECO's plan (release 1.6), and E6 to E10 from a review of that plan that
+worked its cases on the ECO's first routed layout (run r23). Bench runs are those of the specification's
 verification plan.
 
 .. list-table::
@@ -889,6 +890,44 @@ run.
      - One bit only, ``SPATIAL`` (k = 16). The interface note gives the
        threshold for a fully temporal blend.
      - metal bench's directed cases
+   * - E6
+     - The plan placed the spare flop in scan chain 9; the netlist puts it
+       in chain 11, which grows to 582 flops, while chain 9 stays at 581.
+     - low
+     - The specification and the integration notes name chain 11, as the
+       scan-shift check reads it from the final netlist.
+     - own check ``scan_shift`` (run r23)
+   * - E7
+     - While factor bit 4 is set the blend takes the line average and the
+       output field shows 15, so bits 0 to 3 do not matter at the ports. A
+       netlist that drops the zero-term splice passes every bench run.
+     - low
+     - Equivalence with the RTL's register (16 with zero low bits) catches
+       it, and the equivalence step's bad cases include that netlist.
+     - ``make metal-eq-cases``, sign-off ``equiv`` (run r23)
+   * - E8
+     - Every SPATIAL case of the plan runs on RTL; the equivalence step
+       holds ``scan_en`` at 0 and does not look for clock glitches.
+     - low
+     - Sign-off's gatesim check runs each of the twelve bench runs, the
+       directed SPATIAL run among them, on the synthesized and the final
+       netlist.
+     - sign-off ``gatesim``, 24 of 24 (run r23)
+   * - E9
+     - The ECO reroutes the whole ``MOTION`` clock leaf, not only the new
+       sink's branch, which the frozen clock tree might refuse.
+     - low
+     - The leaf stays on M1 to M5 with no non-default rule in both
+       releases, and the frozen table excepts the one new sink.
+     - sign-off ``frozen``, 17 of 17 (run r23)
+   * - E10
+     - The flow's fast corner skips the A to Y arcs of some XOR and XNOR
+       cells, one of which sits in the factor's cone, so the flow's
+       fast-corner hold figures there are not sign-off's.
+     - low
+     - Hold is judged by sign-off's timing alone; the flow's figures in the
+       plan are estimates.
+     - sign-off ``slack`` (run r23)
 
 The review of the grade's timing plan also worked these cases on the layout
 of run r10, and they held:
@@ -979,3 +1018,32 @@ trial t2 of run r20 before the recorded layout:
 - Timing across branches. The branches launch 10 to 48 ps later than in
   release 1.4 (F10); every leaving and entering path kept positive slack on
   t2 and on the recorded layout (run r21).
+
+The review of release 1.6's plan worked these cases through the patched RTL,
+the ECO's final netlist and its extracted timing (run r23), and they held:
+
+- A ``MOTION`` write queued behind a render in flight. ``spatial_q`` loads
+  with the threshold and shift on ``pic_write_en``, which needs
+  ``ag_drained``, so every pixel of the earlier render is past MD2 when the
+  bit changes, and the next render's first pixel reaches MD1 several cycles
+  later. The spare flop shares the ``MOTION`` leaf ``clknet_0__09937_``,
+  whose gate enable holds the address decode, the drained write and the
+  reset.
+- A compute reset alone in mid-traffic and a ``MOTION`` write in the first
+  cycle after it. The AO22 takes ``cd_data_q[24]`` in true polarity and the
+  compute reset's synchronizer output inverted, with no ``frst_n`` term in
+  its cone, the same function as the select of the other zero-reset
+  registers. The configuration gate's and the leaf gate's enables both hold
+  the reset.
+- Scan shift and capture through the spliced chain. SE is ``scan_en``
+  through the ``MOTION`` register's own buffers, the links run QN to SI with
+  no fork, and ``scan_en`` opens both gate levels above the flop in shift.
+  In capture the flop clocks only when the ``MOTION`` gate opens.
+- Hold on the new flop's D at the fast corner: 88.3 ps, from the compute
+  reset's synchronizer through the AO22, and 107.9 ps from ``cd_data_q[24]``.
+- Setup of ``SPATIAL`` into the blend: the cone behind the ``md2_k`` D pins
+  equals the patched RTL's factor for every input (a SAT proof over its 60
+  inputs), k = 16 whenever ``SPATIAL`` is set, and the output field shows
+  15. The worst new-path slack is 33.4 ps on bit 3's unchanged path.
+- The configuration gate closed in idle: the new sink sees no edge, and
+  with ``SPATIAL`` constant its nets do not toggle.

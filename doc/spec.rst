@@ -1935,6 +1935,37 @@ ps):
      - 46.0
      - 32.9
 
+Routed timing of the new paths, with extracted wires (``metal/final.tcl``,
+run r23; in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path end
+     - Setup, slow
+     - Hold, fast
+     - Hold in shift, fast
+   * - ``spare_g21_dff`` D
+     - 469.2
+     - 88.3
+     - 107.9
+   * - ``spare_g21_dff`` SI
+     - 742.4
+     - 23.2
+     - 23.2
+   * - zero term through pin C into ``md2_k[0..3]``
+     - 38.0
+     - 54.7
+     - 54.7
+   * - ``md2_k[3]`` D (through pin A, unchanged)
+     - 33.4
+     - 42.0
+     - 42.0
+   * - ``md2_k[4]`` D through the bit 4 OR
+     - 49.8
+     - 34.6
+     - 34.6
+
 Goals and checks
 ----------------
 
@@ -1952,8 +1983,12 @@ must stay positive, as in release 1.5.
   RTL synthesized whole (``make metal-synth``), and ``rtl`` with the patched
   RTL. ``make metal-eq`` proves the final netlist equal to that synthesized
   netlist in ``make signoff`` (CI builds no routed layout), and ``make
-  metal-eq-cases`` must see it refuse a netlist with the AO22 spare's input
-  moved from A2 to B1.
+  metal-eq-cases`` must see it refuse two netlists with one wrong
+  connection each: the spare flop's D and scan input swapped, and the zero
+  term's input put back on its old net. The second matters because the
+  blend and the output field ignore bits 0 to 3 of the factor while bit 4
+  is set, so no bench run can see that splice, and only equivalence with
+  the RTL's register (16, not 16 with stale low bits) does.
 - The scan-shift check counts a spare flop of the change list that it
   finds on a chain as a scan flop, and the spare-cell check judges the
   unused spares alone and lists the used ones. Both give release 1.5's
