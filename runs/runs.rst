@@ -253,6 +253,16 @@ Utilization is over the L-shaped core.
      - 0 router; deck passes (markers of the stock block's classes only)
      - 37,533 / 6,497.1 um2 with 504 spare cells (recovered)
      - `r22_release_1_5.rst <r22_release_1_5.rst>`_
+   * - r23
+     - 17921be, 015e74b
+     - metal-only ECO on release 1.5's routed layout, sign-off without record
+     - +38.0 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0 router; no marker judged
+     - 0 cells added or moved, 16 nets rerouted, 9 masks; 6,497.1 um2 with spares
+     - `r23_metal_eco.rst <r23_metal_eco.rst>`_
 
 ``signoff.csv`` holds the figures that the sign-off command recorded on the
 last whole run (``make signoff SIGNOFF_FLAGS=--record``).

@@ -16,54 +16,60 @@ configuration keeps release 1.0's outline, pins and abstract.
 | `carmanah_mas_clip` | 1.1 | output range (register `CLIP`) as an ECO on release 1.0's layout | 1.125 GHz | `5db84386...0329` | `make eco-outputs` |
 | `carmanah_mas_1250` | 1.2 | the 1.25 GHz grade, release 1.1's function laid out again from synthesis | 1.25 GHz | `0498401c...8cb4` | `make grade-outputs` |
 | `carmanah_mas_lp` | 1.4, 1.5 | recovered layout: release 1.1's function laid out again for power and area, with spare cells, and from release 1.5 five clock gates ahead of the leaf gates | 1.125 GHz | `9a6fe21b...5d2e` | `make lp-outputs` |
-| `carmanah_mas_metal` | 1.6, in progress | metal-only ECO on release 1.5's recovered layout that adds the `SPATIAL` bit (bit 24 of `MOTION`) on spare cells | 1.125 GHz | not signed off | in progress |
+| `carmanah_mas_metal` | 1.6 | metal-only ECO on release 1.5's recovered layout that adds the `SPATIAL` bit (bit 24 of `MOTION`) on spare cells | 1.125 GHz | not signed off yet | `make metal-outputs` |
 
 Release 1.3 changed the testbench alone, which is locked for the later
 releases. The full checksums and the history of every release are in the
 [release note](doc/releases.rst).
 
-![Release 1.5's recovered layout: registers below the new gates by branch, the gates yellow (run r21)](runs/r21_gates.png)
+![Release 1.6's metal-only ECO: the used spares red, the spares left green, the new wires by layer (run r23)](runs/r23_eco_area.png)
 
-The registers below each new gate are coloured by branch: coefficient tables
-brown, tile directory slots orange, configuration blue, output ring pink and
-fill words olive. The five gates are the yellow squares. The picture is drawn
-by `make lp-gates-picture`.
+The area around spare group g21, where the metal-only ECO of release 1.6 put
+the `SPATIAL` register and its select: release cells grey, spares left
+green, the seven used spares red, and the 16 routed nets by layer (M2 blue,
+M3 green, M4 orange, M5 purple). The picture is drawn by `make
+metal-picture`.
 
-## Release 1.5
+## Release 1.6
 
-The figures below are those of release 1.5, commit e9d575e (tag `v1.5`).
-Run r21 built its recovered layout at commit 58f9ded, signed it off with
-`--record` (SIGNOFF PASS, 29 checks) and ran every own check, and run r20
-derived the hold margin. The release run r22 built all four layouts from a
-clean checkout of commit e9d575e and signed each off with `--release`. It
-gave SIGNOFF PASS on all four, every routed DEF equal to the earlier runs',
-and every own check passing but release 1.4's full-load goal, which stands in
-`signoff/pending`. Later commits hold the start of release 1.6, which is not
-signed off.
+Release 1.6 adds `SPATIAL`, bit 24 of `MOTION`: with it set every missing
+line takes field n's line average alone (k = 16). It is a metal-only ECO on
+release 1.5's routed layout: seven spare cells of group g21 take the
+function, no cell is added, removed, moved or resized, and only M1 to M5
+and the vias between them change. The figures below come from run r23 on
+commit 015e74b's working tree (the ECO stages of commit 17921be). They are
+not signed off yet.
 
-The baseline is release 1.4's recovered layout as recorded in run r18.
-Own-check figures are on placement estimates and "extracted" figures on the
-views' typical SPEF.
-
-| Target | Release 1.4 (r18) | Release 1.5 limit | Release 1.5 | Run |
+| Target | Release 1.5 (r21) | Release 1.6 limit | Release 1.6 | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` | SIGNOFF PASS with `--release`, 30 checks, on all four layouts | r21, r22 |
-| Quarter-load share, own check / extracted | 38.5% / 39.2% | at most 37.0% in both | 36.0% / 36.7% | `recovery_targets`, r21 |
-| Idle power, own check / extracted | 1.408 / 1.617 mW | reported, at most 15% of full load | 0.864 / 1.047 mW (6.1% / 7.1%) | `power_ratio`, `recovery_targets`, r21 |
-| Full-load power, own check / extracted | 14.67 / 15.31 mW | at most 14.82 / 15.46 mW; release 1.4's goal 14.08 / 14.70 mW | 14.20 / 14.79 mW: ceilings met, release 1.4's goal missed (**listed miss**) | `recovery_targets`, r21 |
-| Hold buffers | 225, 3 listed as not needed | at most 1,800, each needed at the derived margin, check and trim timing alike | 347, each needed at the 8.3 ps margin and the trim's 1 ps guard | `hold_buffers`, r21 |
-| Hold margin | 4 ps | derived on the first trial layout with the new gates | 8.3 ps (the flow's 7.27 ps optimism near the margin on trial t2, plus 1 ps) | `hold-pairs`, r20 |
-| Standard-cell area, spare cells left out | 6,436.8 um² | at most 6,574 um² | 6,442.5 um² | `recovery_targets`, r21 |
-| Setup (slow) and hold (fast), both modes, sign-off | +39.3 / +5.1 ps | at least +26.7 ps, hold positive | +37.8 / +4.7 ps | sign-off goals, r21 |
-| Flops behind clock gates | 96.2% | at least 90% | 97.4% (9,065 of 9,303), with the new gates | `netlist_shares`, r21 |
-| Latency, throughput, port transfers | 17 cycles, 87.8% | 17 cycles, at least 75%, every transfer in the same cycle | 17 cycles, 87.8%; 658,096 transfers of 41 runs equal to release 1.4's RTL | bench, `lp-port-compare`, r21 |
-| Gate checks | none | each new enable checked on and off, resets reaching every register | 12 of 12 runs pass, 14 of 14 bad cases fail | `lp-gate-checks`, r21 |
-| Static IR drop per rail | 1.89% | at most 3% | 1.89% | r21 |
-| Spare cells | 490 in 35 groups | release 1.4's rules | 504 in 36 groups, 54.6 um² (0.85%), every cell within 22.3 um | `spare_cells`, r21 |
-| Scan | 16 chains of 580 to 581 | 16 chains within 5% | 580 to 581 flops, shift passes | `scan_shift`, r21 |
-| Coverage, mutants | 100% / 99.76%, 30/30 and 20/20 | 90%, 26 of 30 and 14 of 20 | 100% lines, 99.76% branches, 30 of 30, 20 of 20 | r21 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, `frozen` included | all checks pass but `record`, which the recorded run writes; `frozen` 17 of 17 | r23 |
+| Cells added, removed, moved, resized | | 0 | 0, 0, 0, 0; 16 nets rerouted (goal at most 32) | sign-off `frozen`, r23 |
+| Layers changed | | M1 to M5 and their vias at most, counted | 9 masks: M1 to M5 and V1 to V4; V5 to M9 unchanged | `metal/eco_diff.py`, sign-off `frozen`, r23 |
+| Setup (slow), hold (fast), both modes | +37.8 / +4.7 ps | at least +26.7 ps, hold positive | +38.0 / +4.6 ps; new paths at least +33.4 ps | sign-off goals, r23 |
+| Quarter-load share, own check / extracted | 36.0% / 36.7% | at most 37.0% in both | 36.0% / 36.7% | `recovery_targets`, r23 |
+| Full-load standard-cell power, own / extracted | 14.20 / 14.79 mW | at most 14.82 / 15.46 mW | 14.20 / 14.79 mW (release 1.4's goal of 14.08 / 14.70 mW stays missed, **listed**) | `recovery_targets`, r23 |
+| Latency, throughput | 17 cycles, 87.8% | 17 cycles, at least 75% | 17 cycles, 87.8% | sign-off bench, r23 |
+| Port transfers with bit 24 never set | | equal to release 1.5's RTL, seed by seed | 658,096 transfers of 41 runs equal; a moved transfer fails 22 of 41 runs | `metal-port-compare`, r23 |
+| Scan | 16 chains of 580 to 581 | 16 chains within 5%, the new flop in a chain, shift passes | chain 11 holds 582 with the new flop, the others 580 or 581; shift passes | `scan_shift`, r23 |
+| Spare cells left | 504 in 36 groups | reported | 497 (35 whole groups and 7 cells of g21), 53.7 um² (0.83%), every cell within 23.46 um of a whole group | `spare_cells`, r23 |
+| Hold buffers | 347, each needed | every other own check passes | 345 of 347 needed; 2 no longer needed by 0.18 and 0.08 ps cannot be removed in metal (**listed**) | `hold_buffers`, r23 |
+| Every other own check | passes | passes | reset, power shares, gated flops (97.4%), area 6,443.4 um² pass | r23 |
+| Equivalence | | final netlist equal to the synthesized patched RTL | proved; two bad netlists refused (no answer, not a difference) | `metal-eq`, `metal-eq-cases`, r23 |
+| Coverage, mutants | 100% / 99.76%, 30/30, 20/20 | the locked limits; hand-made mutants of the new logic caught | 100% / 99.76%, 30/30, 20/20; 5 of 5 hand-made | sign-off, `metal-mutants`, r23 |
+
+Release 1.5's figures, and those of every earlier release, are in the
+release note.
 
 ## Open items
+
+Metal layout (release 1.6):
+
+- Two of the 347 hold buffers that the metal layout keeps from release 1.5 (`hold3926`, `hold3936`, on the fill data registers `u_fill.in_data_q[51]` and `[32]`) are no longer needed at the 8.3 ps margin and 1 ps guard: their shift-mode hold ends read 9.48 and 9.38 ps without them against 9.3 ps. The shift mode counts its port budgets from the registers' mean clock arrival, which the new sink and the rerouted `MOTION` leaf moved by 0.39 ps. A metal-only change removes no cell, so the own check `hold_buffers` fails on this layout and is listed in `signoff/pending`.
+- Release 1.4's full-load goal stays missed and listed, with release 1.5's figures, since the metal layout keeps every cell.
+- The equivalence step's two bad netlists (the spare flop's D and scan input swapped, the zero term's input back on its old net) end with no answer from the prover (no relation between the registers), which fails the step, rather than with a difference.
+- Sign-off's bench takes at most twelve runs, so in the metal configuration the directed `SPATIAL` run takes the idle run's place. The idle run still runs in the own power check. The locked bench fails its `config` run on the patched RTL, as its model ignores bit 24 (review E1); the other eleven pass.
+- No mutant that sign-off drew fell in the new logic; the five hand-made mutants of `make metal-mutants` cover it, and the zero-term splice, which no port shows while bit 4 is set, rests on equivalence (review E7).
+- The plan's review worked its cases on the ECO's first routed layout (run r23), after the ECO's first runs rather than before them.
 
 Recovered layout (release 1.5):
 
@@ -104,16 +110,18 @@ No locked limit was found to misstate the specification.
 
 `make views` builds release 1.0's views from a clean checkout into `build/carmanah_mas/views/`: the GDS, the abstract (`carmanah_mas.lef`, obstructions over the L with the notch free), the outline (`carmanah_mas_outline.def`, the L polygon), netlists with and without supplies, SPEF and functional timing models at the slow, typical and fast corners, shift-mode models at the slow and fast corners, both modes' constraints, the power report and the capture mask of the scan flops that take bank data. It then checks the abstract, outline and models, and `make views-cases` shows the check refusing its bad cases.
 
-The other layouts' views come from `make eco-outputs`, `make grade-outputs` and `make lp-outputs` into `build/carmanah_mas_clip/views/`, `build/carmanah_mas_1250/views/` and `build/carmanah_mas_lp/views/`, with the same names. The recovered layout adds its spare-cell list (`carmanah_mas_spares.tsv`, each spare cell's kind, cell and centre). Every layout's abstract and outline equal release 1.0's. The abstract, outline and models are kept in `views/` for release 1.0, and the models in `views/clip/`, `views/1250/` (at 800 ps) and `views/lp/` (with the spare list). They are copied there by `make views-commit`, `make eco-views-commit`, `make grade-views-commit` and `make lp-views-commit`, and sign-off checks that the flow rebuilds them. The integration notes list what each view carries and leaves out.
+The other layouts' views come from `make eco-outputs`, `make grade-outputs`, `make lp-outputs` and `make metal-outputs` into `build/carmanah_mas_clip/views/`, `build/carmanah_mas_1250/views/`, `build/carmanah_mas_lp/views/` and `build/carmanah_mas_metal/views/`, with the same names. The recovered layout adds its spare-cell list (`carmanah_mas_spares.tsv`, each spare cell's kind, cell and centre), and the metal layout lists the spares left and the ECO's change list (`carmanah_mas_changes.tsv`, each used spare's function and nets). Every layout's abstract and outline equal release 1.0's. The abstract, outline and models are kept in `views/` for release 1.0, and the models in `views/clip/`, `views/1250/` (at 800 ps), `views/lp/` (with the spare list) and `views/metal/` (with the spares left and the change list). They are copied there by `make views-commit`, `make eco-views-commit`, `make grade-views-commit`, `make lp-views-commit` and `make metal-views-commit`, and sign-off checks that the flow rebuilds them. The integration notes list what each view carries and leaves out.
 
 ## Building and sign-off
 
-`make ci` is the test command: the testbench with coverage and mutants through sign-off, release 1.1's patched testbench with coverage, the grade's bench at 800 ps with coverage, the recovered layout's bench on its patched RTL with coverage and mutants, its gate checks and port comparison with their bad cases, and for release 1.0, the grade and the recovered layout the flow through global placement with the floorplan check (and its bad cases on release 1.0), equivalence of the flow's last netlist with the RTL (with the synthesized netlist on the recovered layout, see above), and the early constraint check on the placed layout. For commit 569c94f it took 34 minutes on an otherwise idle machine, of which 12.5 minutes are the recovered layout's steps. It took 41 minutes beside a sign-off run in run r21 and 35 minutes beside the release run's builds in run r22.
+`make ci` is the test command. It runs four groups side by side after building the shared sources, each group's steps in order with pinned threads and a log each in `build/ci/`: release 1.0 (the testbench with coverage and mutants through sign-off, release 1.1's patched testbench with coverage, the flow through global placement with the floorplan check and its bad cases, equivalence of the flow's last netlist with the RTL, and the early constraint check), the grade (its bench at 800 ps with coverage, placement, floorplan check, equivalence and early check), the recovered layout (its bench with coverage and mutants, the gate checks and port comparison with their bad cases, placement, floorplan check, equivalence with its synthesized netlist and early check) and the metal configuration (its bench with coverage and mutants, the hand-made mutants of the new logic, and the port comparison against release 1.5's RTL with its bad case). It ran 26 steps in 20 min 57 s on a copy of the working tree of commit 015e74b with other jobs loading the machine (run r23); the serial CI of commit 569c94f took 34 minutes idle.
 
-`make` alone synthesizes release 1.0. `make signoff` builds every stage to the GDS and the hand-off views of release 1.0, the ECO of release 1.1, the grade and the recovered layout, and runs the whole sign-off and the own checks on each layout (3 h 12 min in run r22). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` runs the release bars, and `GRADE_SIGNOFF_FLAGS` and `LP_SIGNOFF_FLAGS` set the grade's and the recovered layout's flags apart. Each layout is signed off alone by `signoff run signoff/<configuration>.toml`.
+`make` alone synthesizes release 1.0. `make signoff` builds every stage to the GDS and the hand-off views of release 1.0, the ECO of release 1.1, the grade, the recovered layout and its metal-only ECO, one after the other, and then runs the five sign-offs with each layout's own checks side by side (three threads each), with the metal layout's equivalence step and its bad cases. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` runs the release bars, and `GRADE_SIGNOFF_FLAGS`, `LP_SIGNOFF_FLAGS` and `METAL_SIGNOFF_FLAGS` set flags apart. Each layout is signed off alone by `signoff run signoff/<configuration>.toml`.
 
 | Target | Does |
 |---|---|
+| `metal`, `metal-outputs`, `metal-checks`, `metal-eq` | the metal-only ECO on release 1.5's routed database, its views and pictures, its own checks and equivalence (`metal-checks-cases`, `metal-eq-cases` their bad cases) |
+| `metal-mutants`, `metal-port-compare`, `metal-locked-runs` | hand-made mutants of the new logic, port transfers against release 1.5's RTL, the locked bench's runs on the patched RTL |
 | `lp`, `lp-outputs`, `lp-checks` | the recovered layout, its views and pictures, and its own checks (`lp-checks-cases` their bad cases) |
 | `lp-gate-checks`, `lp-port-compare`, `lp-enable-slack` | the gates ahead of the leaf gates, the port transfers against release 1.4's RTL, the new enables' slack |
 | `floor-report`, `recovery-report`, `hold-pairs` | a layout's idle floor by clock level and register class, power, hold buffers and area by unit and group, the flow's hold slack paired with sign-off's end by end |
@@ -129,7 +137,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
 ## Documents and folders
 
-- [doc/releases.rst](doc/releases.rst): releases 1.0 to 1.5, with their commits, figures, checksums, runs and open items
+- [doc/releases.rst](doc/releases.rst): releases 1.0 to 1.6, with their commits, figures, checksums, runs and open items
 - [doc/spec.rst](doc/spec.rst), [doc/interface.rst](doc/interface.rst), [doc/integration.rst](doc/integration.rst), [doc/units.rst](doc/units.rst), [doc/design_review.rst](doc/design_review.rst)
 - [runs/runs.rst](runs/runs.rst): run table and records
 
@@ -139,11 +147,11 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 | `tb/` | reference model and testbench |
 | `eco/` | release 1.1: RTL and bench patches, the patch logic, the ECO scripts and their make include |
 | `lp/` | release 1.5: the recovered layout's RTL patch (the gates ahead of the leaf gates), their checks and the port monitor |
-| `metal/` | release 1.6: the metal-only ECO's RTL patch and make include |
+| `metal/` | release 1.6: the RTL and bench patches, the ECO's plan, edit and write-out scripts, its change report, picture and equivalence cases, and the make includes |
 | `models/` | behavioural model of the 128x64 bank macro |
 | `constraints/` | timing constraints by mode, the grade's functional constraints at 800 ps |
 | `flow/` | floorplan, power grid, scan, spare cells, placement, clock tree, routing, GDS and view scripts; the grade's and the recovered layout's settings and make includes |
-| `views/` | the released abstract, outline and timing models, with release 1.1's in `views/clip/`, the grade's in `views/1250/` and the recovered layout's with its spare-cell list in `views/lp/` |
+| `views/` | the released abstract, outline and timing models, with release 1.1's in `views/clip/`, the grade's in `views/1250/`, the recovered layout's with its spare-cell list in `views/lp/` and the metal layout's with its spares left and change list in `views/metal/` |
 | `tools/` | tool commands, synthesis script, equivalence job |
 | `signoff/` | sign-off configurations of every layout, the specification's limits, bump feed points, the open items |
 | `model/` | protocol models |
