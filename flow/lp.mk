@@ -78,7 +78,7 @@ lp-checks: $(LP_DESIGN)
 	$(LP_MAKE) -k $(LP_CHECKS) CHECK_LAYOUT=$(LP_FINAL)
 
 lp-checks-cases: $(LP_DESIGN)
-	$(LP_MAKE) checks-cases check-spares-cases check-recovery-cases CHECK_LAYOUT=$(LP_FINAL)
+	$(LP_MAKE) checks-cases check-scan-cases check-spares-cases check-recovery-cases CHECK_LAYOUT=$(LP_FINAL)
 
 # PICTURE
 # The placement with the spare cells green and the remaining hold buffers red.

@@ -101,9 +101,10 @@ metal-outputs: $(METAL_FINAL) $(METAL_PICTURE) metal-synth
 metal-checks: $(METAL_DESIGN)
 	$(METAL_MAKE) -k $(LP_CHECKS) CHECK_LAYOUT=$(METAL_FINAL) $(METAL_SPARES)
 
+# The cases of the two checks that read the change list. The other checks' cases edit release 1.0's RTL or need a
+# layout that passes the hold check, which the metal layout's listed miss rules out.
 metal-checks-cases: $(METAL_DESIGN)
-	$(METAL_MAKE) checks-cases check-scan-cases check-spares-cases check-recovery-cases CHECK_LAYOUT=$(METAL_FINAL) \
-	  $(METAL_SPARES)
+	$(METAL_MAKE) check-scan-cases check-spares-cases CHECK_LAYOUT=$(METAL_FINAL) $(METAL_SPARES)
 
 # The timing models, the spares left and the change list are kept in views/metal/.
 metal-views-commit: metal-outputs
