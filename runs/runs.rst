@@ -263,6 +263,16 @@ Utilization is over the L-shaped core.
      - 0 router; no marker judged
      - 0 cells added or moved, 16 nets rerouted, 9 masks; 6,497.1 um2 with spares
      - `r23_metal_eco.rst <r23_metal_eco.rst>`_
+   * - r24
+     - e9d07c3
+     - metal layout signed off with ``--record``
+     - +38.0 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0 router; no marker judged
+     - 0 cells added or moved, 16 nets rerouted; 6,497.1 um2 with spares
+     - `r24_metal_recorded.rst <r24_metal_recorded.rst>`_
 
 ``signoff.csv`` holds the figures that the sign-off command recorded on the
 last whole run (``make signoff SIGNOFF_FLAGS=--record``).

@@ -59,3 +59,18 @@ carmanah_mas_lp,setup_slack_ns,0.037829
 carmanah_mas_lp,synth_cells,33549
 carmanah_mas_lp,timed_endpoints,48205
 carmanah_mas_lp,wire_length_um,283274
+carmanah_mas_metal,bench_cmd_latency_cycles,17
+carmanah_mas_metal,bench_throughput_pct,87.8
+carmanah_mas_metal,cell_area_um2,6497.13
+carmanah_mas_metal,core_area_um2,24520.1
+carmanah_mas_metal,die_area_um2,25220.5
+carmanah_mas_metal,excepted_endpoints,272
+carmanah_mas_metal,exceptions,21
+carmanah_mas_metal,hold_slack_ns,0.004555
+carmanah_mas_metal,max_delays_ns,0.888
+carmanah_mas_metal,period_ns,0.8888
+carmanah_mas_metal,power_mw,64.3022
+carmanah_mas_metal,setup_slack_ns,0.037971
+carmanah_mas_metal,synth_cells,33531
+carmanah_mas_metal,timed_endpoints,48210
+carmanah_mas_metal,wire_length_um,283349
