@@ -85,46 +85,64 @@ early: $(EARLY_INPUT)
 
 # FULL SIGN-OFF
 # From a clean checkout: every stage to the GDS and the hand-off views of release 1.0, of the ECO of release 1.1,
-# of the 1.25 GHz grade, of the recovered layout and of its metal-only ECO, one after the other. Then the five
-# layouts' sign-offs and own checks run side by side, each group into its own log under build/signoff-logs, and
-# every group runs even when another fails; the target fails if any does. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv, and SIGNOFF_FLAGS=--release runs the release bars. The grade, the recovered layout and the
-# metal layout take GRADE_SIGNOFF_FLAGS, LP_SIGNOFF_FLAGS and METAL_SIGNOFF_FLAGS, the same by default, so that a
-# layout with an open item can run without the release bars while the releases keep them. Each sign-off takes
-# SIGNOFF_GROUP_JOBS threads: five groups of three fill the machine's 15 cores. The metal group's equivalence
-# steps take the built layout and sources as they are (-o), so that no group rewrites another's input hashes.
+# of the 1.25 GHz grade, of the recovered layout and of its metal-only ECO, one after the other. Then each layout's
+# sign-off and own checks run as a group, SIGNOFF_GROUPS_AT_ONCE groups side by side, each into its own log under
+# build/signoff-logs, and every group runs even when another fails; the target fails if any does. A sign-off takes
+# about 10 GB at three threads, and five side by side ran out of memory in run r25, so three run at once.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and SIGNOFF_FLAGS=--release runs the release bars. The grade, the
+# recovered layout and the metal layout take GRADE_SIGNOFF_FLAGS, LP_SIGNOFF_FLAGS and METAL_SIGNOFF_FLAGS, the
+# same by default, so that a layout with an open item can run without the release bars while the releases keep
+# them. The metal group's equivalence steps take the built layout and sources as they are (-o), so that no group
+# rewrites another's input hashes.
 SIGNOFF_FLAGS ?=
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 METAL_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_GROUP_JOBS ?= 3
+SIGNOFF_GROUPS_AT_ONCE ?= 3
 SIGNOFF_LOGS := build/signoff-logs
-.PHONY: signoff
+SIGNOFF_GROUPS := base clip grade lp metal
+GROUP_SIGNOFF = signoff run $(1) -j $(SIGNOFF_GROUP_JOBS) $(2)
+GROUP_THREADS = -j1 TOOL_THREADS=$(SIGNOFF_GROUP_JOBS) HOLD_THREADS=1
+group_log = > $(SIGNOFF_LOGS)/$(1).log 2>&1
+
+.PHONY: signoff $(addprefix signoff-group-,$(SIGNOFF_GROUPS))
 signoff: $(FINAL_GDS) $(ROUTED_PICTURE) $(UNIT_PICTURE) views views-cases eco-outputs grade-outputs lp-outputs \
   metal-outputs
-	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); pids=; \
-	jobs="-j $(SIGNOFF_GROUP_JOBS)"; threads="TOOL_THREADS=$(SIGNOFF_GROUP_JOBS) HOLD_THREADS=1"; \
-	{ status=0; signoff run $(SIGNOFF_CONFIG) $$jobs $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) --no-print-directory $$threads checks CHECK_LAYOUT=$(call stage_odb,final) || status=1; \
-	  exit $$status; } > $(SIGNOFF_LOGS)/base.log 2>&1 & pids="$$pids $$!"; \
-	{ status=0; signoff run $(ECO_CONFIG) $$jobs $(SIGNOFF_FLAGS) || status=1; \
-	  $(ECO_MAKE) $$threads checks CHECK_LAYOUT=$(ECO_FINAL) || status=1; \
-	  exit $$status; } > $(SIGNOFF_LOGS)/clip.log 2>&1 & pids="$$pids $$!"; \
-	{ status=0; signoff run $(GRADE_CONFIG) $$jobs $(GRADE_SIGNOFF_FLAGS) || status=1; \
-	  $(GRADE_MAKE) $$threads checks CHECK_LAYOUT=$(GRADE_FINAL) || status=1; \
-	  exit $$status; } > $(SIGNOFF_LOGS)/grade.log 2>&1 & pids="$$pids $$!"; \
-	{ status=0; signoff run $(LP_CONFIG) $$jobs $(LP_SIGNOFF_FLAGS) || status=1; \
-	  $(LP_MAKE) $$threads -k $(LP_CHECKS) CHECK_LAYOUT=$(LP_FINAL) || status=1; \
-	  exit $$status; } > $(SIGNOFF_LOGS)/lp.log 2>&1 & pids="$$pids $$!"; \
-	{ status=0; signoff run $(METAL_CONFIG) $$jobs $(METAL_SIGNOFF_FLAGS) || status=1; \
-	  $(METAL_MAKE) $$threads -k $(LP_CHECKS) CHECK_LAYOUT=$(METAL_FINAL) $(METAL_SPARES) || status=1; \
-	  $(MAKE) --no-print-directory $$threads -o $(METAL_FINAL) -o $(METAL_DESIGN) metal-eq metal-eq-cases || status=1; \
-	  exit $$status; } > $(SIGNOFF_LOGS)/metal.log 2>&1 & pids="$$pids $$!"; \
-	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for group in base clip grade lp metal; do \
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_GROUPS_AT_ONCE) -k $(addprefix signoff-group-,$(SIGNOFF_GROUPS)) \
+	  || status=1; \
+	for group in $(SIGNOFF_GROUPS); do \
 	  echo "=== $$group"; grep -E '^SIGNOFF|^[a-z_]+: (PASS|FAIL|refused|proved)|^equivalence' $(SIGNOFF_LOGS)/$$group.log; \
 	done; \
 	exit $$status
+
+signoff-group-base:
+	@{ status=0; $(call GROUP_SIGNOFF,$(SIGNOFF_CONFIG),$(SIGNOFF_FLAGS)) || status=1; \
+	  $(MAKE) --no-print-directory $(GROUP_THREADS) checks CHECK_LAYOUT=$(call stage_odb,final) || status=1; \
+	  exit $$status; } $(call group_log,base)
+
+signoff-group-clip:
+	@{ status=0; $(call GROUP_SIGNOFF,$(ECO_CONFIG),$(SIGNOFF_FLAGS)) || status=1; \
+	  $(ECO_MAKE) $(GROUP_THREADS) checks CHECK_LAYOUT=$(ECO_FINAL) || status=1; \
+	  exit $$status; } $(call group_log,clip)
+
+signoff-group-grade:
+	@{ status=0; $(call GROUP_SIGNOFF,$(GRADE_CONFIG),$(GRADE_SIGNOFF_FLAGS)) || status=1; \
+	  $(GRADE_MAKE) $(GROUP_THREADS) checks CHECK_LAYOUT=$(GRADE_FINAL) || status=1; \
+	  exit $$status; } $(call group_log,grade)
+
+signoff-group-lp:
+	@{ status=0; $(call GROUP_SIGNOFF,$(LP_CONFIG),$(LP_SIGNOFF_FLAGS)) || status=1; \
+	  $(LP_MAKE) $(GROUP_THREADS) -k $(LP_CHECKS) CHECK_LAYOUT=$(LP_FINAL) || status=1; \
+	  exit $$status; } $(call group_log,lp)
+
+signoff-group-metal:
+	@{ status=0; $(call GROUP_SIGNOFF,$(METAL_CONFIG),$(METAL_SIGNOFF_FLAGS)) || status=1; \
+	  $(METAL_MAKE) $(GROUP_THREADS) -k $(LP_CHECKS) CHECK_LAYOUT=$(METAL_FINAL) $(METAL_SPARES) || status=1; \
+	  $(MAKE) --no-print-directory $(GROUP_THREADS) -o $(METAL_FINAL) -o $(METAL_DESIGN) metal-eq metal-eq-cases \
+	    || status=1; \
+	  exit $$status; } $(call group_log,metal)
 
 # CONTINUOUS INTEGRATION
 # The steps of each configuration run in order, the four configurations side by side. Every step runs even after
