@@ -7,7 +7,7 @@ Release 1.0 laid it out at 1.125 GHz. Later releases added layouts or
 changed the testbench, and release 1.5 changed the recovered layout of
 release 1.4, while the layouts of releases 1.0 and 1.1 and the grade kept
 their routed DEFs. We name each release by its commit. The tags ``v1.0`` to
-``v1.5`` mark the same commits, but they are local tags and a checkout need
+``v1.6`` mark the same commits, but they are local tags and a checkout need
 not carry them.
 
 .. list-table::
@@ -48,6 +48,11 @@ not carry them.
      - ``v1.5``
      - idle floor of the recovered layout
      - r22
+   * - 1.6
+     - d2fe438632c1
+     - ``v1.6``
+     - ``SPATIAL`` as a metal-only ECO, ``carmanah_mas_metal``
+     - r25
 
 Own-check figures are on placement estimates and "extracted" figures on the
 views' typical SPEF. Every figure names the run that made it, and the run
@@ -834,3 +839,137 @@ Open items of this release:
 - The gate checks bind into the design, which sign-off's bench may not do,
   so they run in the project's own bench runs (``make lp-gate-checks``) and
   not in sign-off's.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit d2fe438632c1 (tag ``v1.6``). It adds ``SPATIAL``, bit 24
+of ``MOTION``, which makes every missing line field n's line average alone
+(k = 16), as a metal-only ECO on release 1.5's routed layout: configuration
+``carmanah_mas_metal``. Seven spare cells of group g21 take the function
+(the ``SPATIAL`` register on the ``MOTION`` register's clock leaf, the
+reset select of bit 24, and two ORs that force the factor to 16 at its
+register's input), no cell is added, removed, moved or resized, and 16 nets
+(9 of release 1.5 and 7 new) are routed on M1 to M5. Nine masks change (M1
+to M5 and V1 to V4), and V5 to M9 and Pad keep release 1.5's shapes.
+Release 1.5's RTL, scripts and layout are unchanged, and so is its routed
+DEF.
+
+Run r23 (ECO stages of commit 17921be) made the plan's queries, three
+routing attempts and the first sign-off, run r24 (commit e9d07c3) signed
+the metal layout off with ``--record``, and the release run r25 built all
+five layouts from a clean checkout of commit d2fe438 (45 minutes) and
+signed each off with ``--release``. The five sign-offs ran side by side,
+which ran out of memory, and the kernel killed the metal layout's; it ran
+again alone in the same checkout after the others, with the same bars.
+Every routed DEF of the four earlier layouts equals the earlier runs', and
+the metal layout's DEF has the sha256
+``3cda5f3e0d640f8e1e0621399a7885136f2c8db2a28bf4114d3e123ee5246dff`` in runs
+r23 to r25. CI passed 26 steps in 18 min 32 s on a clean clone of commit
+d2fe438 beside the release run's builds.
+
+.. image:: ../runs/r23_eco_area.png
+   :width: 600
+
+The area around spare group g21 (run r23): release cells grey, spares left
+green, the used spares red, the 16 routed nets by layer (M2 blue, M3 green,
+M4 orange, M5 purple).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.5 (r21)
+     - Release 1.6 limit
+     - Release 1.6
+     - Run
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS with ``--release``, ``frozen`` included
+     - SIGNOFF PASS with ``--release``, 31 checks, ``frozen`` 17 of 17, run alone after the others; the other four layouts SIGNOFF PASS with ``--release``
+     - r24, r25
+   * - Cells added, removed, moved, resized
+     - 
+     - 0
+     - 0, 0, 0, 0; 16 nets rerouted (goal at most 32)
+     - sign-off ``frozen``, r24, r25
+   * - Layers changed
+     - 
+     - M1 to M5 and their vias at most, counted
+     - 9 masks, M1 to M5 and V1 to V4; V5 to M9 and Pad unchanged
+     - ``metal/eco_diff.py``, sign-off ``frozen``, r23 to r25
+   * - Setup (slow), hold (fast), both modes
+     - +37.8 / +4.7 ps
+     - at least +26.7 ps, hold positive
+     - +38.0 / +4.6 ps; the new paths at least +33.4 ps (flow)
+     - sign-off goals, r24; ``metal/final.tcl``, r23
+   * - Quarter-load share, own check / extracted
+     - 36.0% / 36.7%
+     - at most 37.0% in both
+     - 36.0% / 36.7%
+     - ``recovery_targets``, r25
+   * - Full-load standard-cell power, own / extracted
+     - 14.20 / 14.79 mW
+     - at most 14.82 / 15.46 mW
+     - 14.20 / 14.79 mW; release 1.4's goal of 14.08 / 14.70 mW stays missed (**listed**)
+     - ``recovery_targets``, r25
+   * - Latency, throughput
+     - 17 cycles, 87.8%
+     - 17 cycles, at least 75%
+     - 17 cycles, 87.8%
+     - sign-off bench, r24
+   * - Port transfers with bit 24 never set
+     - 
+     - equal to release 1.5's RTL, seed by seed
+     - 658,096 transfers of 41 runs equal; a moved transfer fails 22 of 41 runs
+     - ``metal-port-compare``, r23, CI r25
+   * - Scan
+     - 16 chains of 580 to 581
+     - 16 chains within 5%, the new flop in a chain, shift passes
+     - chain 11 holds 582 with the new flop, the others 580 or 581; shift passes
+     - ``scan_shift``, r25
+   * - Spare cells left
+     - 504 in 36 groups
+     - reported
+     - 497 (35 whole groups and 7 cells of g21), 53.7 um2 (0.83%), every cell within 23.46 um of a whole group
+     - ``spare_cells``, r25
+   * - Hold buffers
+     - 347, each needed
+     - every other own check passes
+     - 345 of 347 needed; 2 no longer needed by 0.18 and 0.08 ps, which a metal-only change cannot remove (**listed**)
+     - ``hold_buffers``, r25
+   * - Every other own check
+     - passes
+     - passes
+     - reset, power shares, gated flops 97.4%, area 6,443.4 um2 pass
+     - r25
+   * - Equivalence
+     - 
+     - the final netlist equal to the synthesized patched RTL
+     - proved; the two bad netlists refused with no answer (INCONCLUSIVE), not a difference
+     - ``metal-eq``, ``metal-eq-cases``, r25
+   * - Coverage, mutants
+     - 100% / 99.76%, 30/30, 20/20
+     - the locked limits; hand-made mutants of the new logic each caught
+     - 100% / 99.76%, 30/30, 20/20; 5 of 5 hand-made
+     - sign-off r24, ``metal-mutants`` CI r25
+
+Open items that start with release 1.6:
+
+- Two of the 347 hold buffers are no longer needed (0.18 and 0.08 ps past
+  the margin and guard, from the shift mode's port budgets), and a
+  metal-only change removes no cell (listed).
+- The equivalence step refuses its two bad netlists with no answer from the
+  prover rather than with a difference.
+- In the metal configuration the directed ``SPATIAL`` run takes the idle
+  run's place among sign-off's twelve bench runs; the locked bench fails its
+  ``config`` run on the patched RTL, as its model ignores bit 24.
+- No drawn mutant fell in the new logic; the hand-made ones and equivalence
+  cover it.
+- The plan's review worked its cases on the ECO's first routed layout,
+  after the ECO's first runs, and the scan and spare checks learned the
+  change list while those runs were made.
+- The release run's ``make signoff`` ran five sign-offs side by side and ran
+  out of memory; the metal layout's sign-off ran again alone. From commit
+  a38ad09 three groups run at once.
+

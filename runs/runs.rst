@@ -273,6 +273,16 @@ Utilization is over the L-shaped core.
      - 0 router; no marker judged
      - 0 cells added or moved, 16 nets rerouted; 6,497.1 um2 with spares
      - `r24_metal_recorded.rst <r24_metal_recorded.rst>`_
+   * - r25
+     - d2fe438
+     - release 1.6: all five layouts from a clean checkout, ``--release``
+     - +38.0 (metal, sign-off)
+     - 0
+     - +4.6 (metal, sign-off)
+     - 0
+     - 0 router; no marker judged
+     - every routed DEF unchanged, the metal one equal to r23's
+     - `r25_release_1_6.rst <r25_release_1_6.rst>`_
 
 ``signoff.csv`` holds the figures that the sign-off command recorded on the
 last whole run (``make signoff SIGNOFF_FLAGS=--record``).

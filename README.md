@@ -16,7 +16,7 @@ configuration keeps release 1.0's outline, pins and abstract.
 | `carmanah_mas_clip` | 1.1 | output range (register `CLIP`) as an ECO on release 1.0's layout | 1.125 GHz | `5db84386...0329` | `make eco-outputs` |
 | `carmanah_mas_1250` | 1.2 | the 1.25 GHz grade, release 1.1's function laid out again from synthesis | 1.25 GHz | `0498401c...8cb4` | `make grade-outputs` |
 | `carmanah_mas_lp` | 1.4, 1.5 | recovered layout: release 1.1's function laid out again for power and area, with spare cells, and from release 1.5 five clock gates ahead of the leaf gates | 1.125 GHz | `9a6fe21b...5d2e` | `make lp-outputs` |
-| `carmanah_mas_metal` | 1.6 | metal-only ECO on release 1.5's recovered layout that adds the `SPATIAL` bit (bit 24 of `MOTION`) on spare cells | 1.125 GHz | not signed off yet | `make metal-outputs` |
+| `carmanah_mas_metal` | 1.6 | metal-only ECO on release 1.5's recovered layout that adds the `SPATIAL` bit (bit 24 of `MOTION`) on spare cells | 1.125 GHz | `3cda5f3e...6dff` | `make metal-outputs` |
 
 Release 1.3 changed the testbench alone, which is locked for the later
 releases. The full checksums and the history of every release are in the
@@ -36,26 +36,30 @@ Release 1.6 adds `SPATIAL`, bit 24 of `MOTION`: with it set every missing
 line takes field n's line average alone (k = 16). It is a metal-only ECO on
 release 1.5's routed layout: seven spare cells of group g21 take the
 function, no cell is added, removed, moved or resized, and only M1 to M5
-and the vias between them change. The figures below come from run r23 on
-commit 015e74b's working tree (the ECO stages of commit 17921be). They are
-not signed off yet.
+and the vias between them change. Release 1.6 is commit d2fe438 (tag
+`v1.6`). Run r23 made the ECO and its first sign-off, run r24 signed the
+metal layout off with `--record`, and the release run r25 built all five
+layouts from a clean checkout of commit d2fe438 and signed each off with
+`--release`. Every routed DEF of the earlier layouts came out unchanged,
+and the metal layout's DEF has the sha256 `3cda5f3e...6dff` in all three
+runs. The figures below are those of runs r23 to r25.
 
 | Target | Release 1.5 (r21) | Release 1.6 limit | Release 1.6 | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, `frozen` included | all checks pass but `record`, which the recorded run writes; `frozen` 17 of 17 | r23 |
-| Cells added, removed, moved, resized | | 0 | 0, 0, 0, 0; 16 nets rerouted (goal at most 32) | sign-off `frozen`, r23 |
-| Layers changed | | M1 to M5 and their vias at most, counted | 9 masks: M1 to M5 and V1 to V4; V5 to M9 unchanged | `metal/eco_diff.py`, sign-off `frozen`, r23 |
-| Setup (slow), hold (fast), both modes | +37.8 / +4.7 ps | at least +26.7 ps, hold positive | +38.0 / +4.6 ps; new paths at least +33.4 ps | sign-off goals, r23 |
-| Quarter-load share, own check / extracted | 36.0% / 36.7% | at most 37.0% in both | 36.0% / 36.7% | `recovery_targets`, r23 |
-| Full-load standard-cell power, own / extracted | 14.20 / 14.79 mW | at most 14.82 / 15.46 mW | 14.20 / 14.79 mW (release 1.4's goal of 14.08 / 14.70 mW stays missed, **listed**) | `recovery_targets`, r23 |
-| Latency, throughput | 17 cycles, 87.8% | 17 cycles, at least 75% | 17 cycles, 87.8% | sign-off bench, r23 |
-| Port transfers with bit 24 never set | | equal to release 1.5's RTL, seed by seed | 658,096 transfers of 41 runs equal; a moved transfer fails 22 of 41 runs | `metal-port-compare`, r23 |
-| Scan | 16 chains of 580 to 581 | 16 chains within 5%, the new flop in a chain, shift passes | chain 11 holds 582 with the new flop, the others 580 or 581; shift passes | `scan_shift`, r23 |
-| Spare cells left | 504 in 36 groups | reported | 497 (35 whole groups and 7 cells of g21), 53.7 um² (0.83%), every cell within 23.46 um of a whole group | `spare_cells`, r23 |
-| Hold buffers | 347, each needed | every other own check passes | 345 of 347 needed; 2 no longer needed by 0.18 and 0.08 ps cannot be removed in metal (**listed**) | `hold_buffers`, r23 |
-| Every other own check | passes | passes | reset, power shares, gated flops (97.4%), area 6,443.4 um² pass | r23 |
-| Equivalence | | final netlist equal to the synthesized patched RTL | proved; two bad netlists refused (no answer, not a difference) | `metal-eq`, `metal-eq-cases`, r23 |
-| Coverage, mutants | 100% / 99.76%, 30/30, 20/20 | the locked limits; hand-made mutants of the new logic caught | 100% / 99.76%, 30/30, 20/20; 5 of 5 hand-made | sign-off, `metal-mutants`, r23 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, `frozen` included | SIGNOFF PASS with `--release`, 31 checks, run alone after the others on the metal layout, `frozen` 17 of 17; SIGNOFF PASS with `--release` on the other four | r24, r25 |
+| Cells added, removed, moved, resized | | 0 | 0, 0, 0, 0; 16 nets rerouted (goal at most 32) | sign-off `frozen`, r24, r25 |
+| Layers changed | | M1 to M5 and their vias at most, counted | 9 masks: M1 to M5 and V1 to V4; V5 to M9 and Pad unchanged | `metal/eco_diff.py`, sign-off `frozen`, r23 to r25 |
+| Setup (slow), hold (fast), both modes | +37.8 / +4.7 ps | at least +26.7 ps, hold positive | +38.0 / +4.6 ps; the new paths at least +33.4 ps in the flow | sign-off goals, r24; `metal/final.tcl`, r23 |
+| Quarter-load share, own check / extracted | 36.0% / 36.7% | at most 37.0% in both | 36.0% / 36.7% | `recovery_targets`, r25 |
+| Full-load standard-cell power, own / extracted | 14.20 / 14.79 mW | at most 14.82 / 15.46 mW | 14.20 / 14.79 mW (release 1.4's goal of 14.08 / 14.70 mW stays missed, **listed**) | `recovery_targets`, r25 |
+| Latency, throughput | 17 cycles, 87.8% | 17 cycles, at least 75% | 17 cycles, 87.8% | sign-off bench, r24 |
+| Port transfers with bit 24 never set | | equal to release 1.5's RTL, seed by seed | 658,096 transfers of 41 runs equal; a moved transfer fails 22 of 41 runs | `metal-port-compare`, r23, CI of r25 |
+| Scan | 16 chains of 580 to 581 | 16 chains within 5%, the new flop in a chain, shift passes | chain 11 holds 582 with the new flop, the others 580 or 581; shift passes | `scan_shift`, r25 |
+| Spare cells left | 504 in 36 groups | reported | 497 (35 whole groups and 7 cells of g21), 53.7 um² (0.83%), every cell within 23.46 um of a whole group | `spare_cells`, r25 |
+| Hold buffers | 347, each needed | every other own check passes | 345 of 347 needed; 2 no longer needed by 0.18 and 0.08 ps cannot be removed in metal (**listed**) | `hold_buffers`, r25 |
+| Every other own check | passes | passes | reset, power shares, gated flops (97.4%), area 6,443.4 um² pass | r25 |
+| Equivalence | | final netlist equal to the synthesized patched RTL | proved; two bad netlists refused (no answer, not a difference) | `metal-eq`, `metal-eq-cases`, r25 |
+| Coverage, mutants | 100% / 99.76%, 30/30, 20/20 | the locked limits; hand-made mutants of the new logic caught | 100% / 99.76%, 30/30, 20/20; 5 of 5 hand-made | sign-off r24, `metal-mutants` in CI of r25 |
 
 Release 1.5's figures, and those of every earlier release, are in the
 release note.
@@ -69,7 +73,8 @@ Metal layout (release 1.6):
 - The equivalence step's two bad netlists (the spare flop's D and scan input swapped, the zero term's input back on its old net) end with no answer from the prover (no relation between the registers), which fails the step, rather than with a difference.
 - Sign-off's bench takes at most twelve runs, so in the metal configuration the directed `SPATIAL` run takes the idle run's place. The idle run still runs in the own power check. The locked bench fails its `config` run on the patched RTL, as its model ignores bit 24 (review E1); the other eleven pass.
 - No mutant that sign-off drew fell in the new logic; the five hand-made mutants of `make metal-mutants` cover it, and the zero-term splice, which no port shows while bit 4 is set, rests on equivalence (review E7).
-- The plan's review worked its cases on the ECO's first routed layout (run r23), after the ECO's first runs rather than before them.
+- The plan's review worked its cases on the ECO's first routed layout (run r23), after the ECO's first runs rather than before them, and the scan and spare checks learned the change list while those runs were made.
+- In the release run r25, five sign-offs side by side took about 50 GB and the kernel killed the metal layout's sign-off, which then ran alone in the same checkout with the same bars. `make signoff` runs at most three at once since commit a38ad09, which no whole run has exercised yet.
 
 Recovered layout (release 1.5):
 
@@ -114,9 +119,9 @@ The other layouts' views come from `make eco-outputs`, `make grade-outputs`, `ma
 
 ## Building and sign-off
 
-`make ci` is the test command. It runs four groups side by side after building the shared sources, each group's steps in order with pinned threads and a log each in `build/ci/`: release 1.0 (the testbench with coverage and mutants through sign-off, release 1.1's patched testbench with coverage, the flow through global placement with the floorplan check and its bad cases, equivalence of the flow's last netlist with the RTL, and the early constraint check), the grade (its bench at 800 ps with coverage, placement, floorplan check, equivalence and early check), the recovered layout (its bench with coverage and mutants, the gate checks and port comparison with their bad cases, placement, floorplan check, equivalence with its synthesized netlist and early check) and the metal configuration (its bench with coverage and mutants, the hand-made mutants of the new logic, and the port comparison against release 1.5's RTL with its bad case). It ran 26 steps in 20 min 57 s on a copy of the working tree of commit 015e74b with other jobs loading the machine (run r23); the serial CI of commit 569c94f took 34 minutes idle.
+`make ci` is the test command. It runs four groups side by side after building the shared sources, each group's steps in order with pinned threads and a log each in `build/ci/`: release 1.0 (the testbench with coverage and mutants through sign-off, release 1.1's patched testbench with coverage, the flow through global placement with the floorplan check and its bad cases, equivalence of the flow's last netlist with the RTL, and the early constraint check), the grade (its bench at 800 ps with coverage, placement, floorplan check, equivalence and early check), the recovered layout (its bench with coverage and mutants, the gate checks and port comparison with their bad cases, placement, floorplan check, equivalence with its synthesized netlist and early check) and the metal configuration (its bench with coverage and mutants, the hand-made mutants of the new logic, and the port comparison against release 1.5's RTL with its bad case). It ran 26 steps in 18 min 32 s on a clean clone of commit d2fe438 beside the release run's builds (run r25), and in 20 min 57 s on a copy of commit 015e74b's working tree with other jobs loading the machine (run r23); the serial CI of commit 569c94f took 34 minutes idle.
 
-`make` alone synthesizes release 1.0. `make signoff` builds every stage to the GDS and the hand-off views of release 1.0, the ECO of release 1.1, the grade, the recovered layout and its metal-only ECO, one after the other, and then runs the five sign-offs with each layout's own checks side by side (three threads each), with the metal layout's equivalence step and its bad cases. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` runs the release bars, and `GRADE_SIGNOFF_FLAGS`, `LP_SIGNOFF_FLAGS` and `METAL_SIGNOFF_FLAGS` set flags apart. Each layout is signed off alone by `signoff run signoff/<configuration>.toml`.
+`make` alone synthesizes release 1.0. `make signoff` builds every stage to the GDS and the hand-off views of release 1.0, the ECO of release 1.1, the grade, the recovered layout and its metal-only ECO, one after the other, and then runs the five sign-offs with each layout's own checks, three groups at once at three threads each, with the metal layout's equivalence step and its bad cases (1 h 50 min with five at once in run r25, which ran out of memory). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` runs the release bars, and `GRADE_SIGNOFF_FLAGS`, `LP_SIGNOFF_FLAGS` and `METAL_SIGNOFF_FLAGS` set flags apart. Each layout is signed off alone by `signoff run signoff/<configuration>.toml`.
 
 | Target | Does |
 |---|---|
