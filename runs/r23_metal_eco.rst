@@ -142,7 +142,7 @@ metal-only change cannot take the two out.
 Equivalence, bench and CI
 -------------------------
 
-- ``make metal-eq``: eqcheck proved the final netlist equal to the
+- ``make metal-eq``: the prover showed the final netlist equal to the
   synthesized patched RTL (mode replace, registers free, ``scan_en`` at 0).
   The first wrong-pin case (the AO22 spare's A2 on its tied pin B1) and the
   zero-term case ended INCONCLUSIVE (exit 2, no relation between the
