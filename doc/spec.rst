@@ -1755,14 +1755,23 @@ it also takes out a buffer that lies on no hold path at the fast corner.
 
 - ``lp/cm_gate_checks.sv`` checks each new gate: it is open in every cycle
   in which a register below it would change, its clock pulses only after
-  cycles in which the condition above says the registers load, and every
-  register below it with a synchronous reset holds its reset value after
-  each reset alone. Sign-off's bench may not reach inside the design, so
-  the checks bind in only in ``make lp-gate-checks``, which runs the
-  bench's twelve runs with them. Fourteen bad cases in ``tests/cases/``
-  narrow and widen each enable, hold the table gate open through its test
-  enable, and cut a reset, and each must fail on the checks' message
-  (``make lp-gate-checks-cases``).
+  cycles in which the condition above or ``scan_en`` (its test enable) is
+  high, and every register below it with a synchronous reset holds its
+  reset value after each reset alone. A register is not compared with the
+  functional copy on the edge after one with ``scan_en`` high, since a
+  shift loads it from a chain. Sign-off's bench may not reach inside the
+  design, so the checks bind in only in ``make lp-gate-checks``, which
+  runs the bench's twelve runs with them and two seeds of the directed
+  case ``scan_shift`` (``tests/cases/long_idle_tb.sv``): after the restart
+  credits, both clocks stop, ``test_mode`` rises, ``clk`` runs at 100 MHz
+  with ``scan_en`` high for 64 cycles and low for four, and after both
+  resets a render is checked word by word. The RTL has no chains, so the
+  bench loads one register under each gate with new data after each shift
+  edge. Sixteen bad cases in ``tests/cases/`` narrow and widen each
+  enable, hold the table gate open through its test enable, cut a reset,
+  leave the test enable out of the slot gate's check and compare the table
+  gate's registers after a shift edge, and each must fail on the checks'
+  message (``make lp-gate-checks-cases``).
 - ``make lp-port-compare`` compares every port transfer of the bench's
   runs, seed by seed, with release 1.4's RTL, and a directed case
   (``tests/cases/long_idle_tb.sv``) sends the first command and the first

@@ -167,7 +167,8 @@ lp-port-compare-cases: $(LP_DESIGN) $(SIM_MODELS)
 # The checks of the gates ahead of the leaf gates on every bench run of the recovered layout's RTL, and their bad
 # cases, each of which must fail on the checks' own message.
 GATE_CHECKS_ENV = SIM_RUN="$(SIM_RUN)" SIM_LIST="$(SIM_LIST)" SIM_TOP="$(SIM_TOP)" SIM_MODELS="$(SIM_MODELS)" \
-  PERIOD_NS=$(PERIOD_NS) BENCH_TOP=$(BENCH_TOP) BENCH_FILES="$(LP_CHECKED_BENCH_FILES)" RTL_FILES="$(LP_RTL_FILES)"
+  PERIOD_NS=$(PERIOD_NS) BENCH_TOP=$(BENCH_TOP) BENCH_FILES="$(LP_CHECKED_BENCH_FILES)" RTL_FILES="$(LP_RTL_FILES)" \
+  SHIFT_BENCH=tests/cases/long_idle_tb.sv
 .PHONY: lp-gate-checks lp-gate-checks-cases
 lp-gate-checks: $(LP_DESIGN) $(SIM_MODELS)
 	@$(GATE_CHECKS_ENV) scripts/gate_checks.sh $(LP_BUILD)/gate_checks

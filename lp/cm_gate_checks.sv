@@ -1,4 +1,5 @@
-// Checks of the clock gates ahead of the leaf gates (release 1.5), bound into the bench's runs.
+// Checks of the clock gates ahead of the leaf gates (release 1.5), bound into the bench's runs. Each gate's test
+// enable is scan_en, so a gate may pulse after a cycle with its functional enable or scan_en high.
 
 // COEFFICIENT TABLES
 module cm_table_gate_check #(
@@ -6,6 +7,7 @@ module cm_table_gate_check #(
 ) (
   input logic                clk,
   input logic                gated_clk,
+  input logic                scan_en,
   input logic                rst,
   input logic                coef_write,
   input logic                coef_axis,
@@ -25,14 +27,17 @@ module cm_table_gate_check #(
   logic [31:0]         vert_written_expect;
   logic [31:0]         horz_written_expect;
   logic                hold_last;
+  logic                shift_last;
   logic                reset_last;
   int unsigned         pulses = 0;
   int unsigned         pulses_seen = 0;
   bit                  started = 1'b0;
+  bit                  copied = 1'b0;
   longint              cycles = 0;
   longint              compared = 0;
   longint              loads = 0;
   longint              hold_cycles = 0;
+  longint              shift_cycles = 0;
   longint              reset_cycles = 0;
   longint              reset_loaded = 0;
   longint              errors = 0;
@@ -48,7 +53,8 @@ module cm_table_gate_check #(
   always @(posedge gated_clk) pulses <= pulses + 1;
 
   // Each edge compares the registers with the copy from the edge before. Nothing is compared on the first edge,
-  // because Verilator starts the copy at random values.
+  // because Verilator starts the copy at random values, nor on the edge after one with scan_en high, because a
+  // shift loads the registers from the scan chains; the copy then starts again from the shifted values.
   always @(posedge clk) begin
     bit pulsed;
     bit checked;
@@ -62,12 +68,20 @@ module cm_table_gate_check #(
     if (started && hold_last === 1'b1) begin
       hold_cycles++;
       if (pulsed)
-        complain("enable", "the gated clock pulsed after a cycle with coef_write and rst low");
+        complain("enable", "the gated clock pulsed after a cycle with scan_en, coef_write and rst low");
     end
-    hold_last = ~coef_write & ~rst;
+    hold_last = ~scan_en & ~coef_write & ~rst;
+
+    // SHIFT
+    copied = started && shift_last === 1'b0;
+    if ($isunknown(scan_en))
+      complain("scan_en", "unknown");
+    if (scan_en === 1'b1)
+      shift_cycles++;
+    shift_last = scan_en;
 
     // RESET
-    if (started && reset_last === 1'b1) begin
+    if (copied && reset_last === 1'b1) begin
       reset_cycles++;
       if (vert_written !== '0)
         complain("vert_written", $sformatf("%h one cycle after rst, expected 0", vert_written));
@@ -81,25 +95,25 @@ module cm_table_gate_check #(
     // UNGATED COPY
     checked = 0;
     for (int phase = 0; phase < 32; phase++) begin
-      if (started && !$isunknown(vert_expect[phase])) begin
+      if (copied && !$isunknown(vert_expect[phase])) begin
         checked = 1;
         if (vert_table[phase] !== vert_expect[phase])
           complain($sformatf("vert_table[%0d]", phase),
                    $sformatf("%h, an ungated register holds %h", vert_table[phase], vert_expect[phase]));
       end
-      if (started && !$isunknown(horz_expect[phase])) begin
+      if (copied && !$isunknown(horz_expect[phase])) begin
         checked = 1;
         if (horz_table[phase] !== horz_expect[phase])
           complain($sformatf("horz_table[%0d]", phase),
                    $sformatf("%h, an ungated register holds %h", horz_table[phase], horz_expect[phase]));
       end
     end
-    if (started && !$isunknown(vert_written_expect)) begin
+    if (copied && !$isunknown(vert_written_expect)) begin
       checked = 1;
       if (vert_written !== vert_written_expect)
         complain("vert_written", $sformatf("%h, an ungated register holds %h", vert_written, vert_written_expect));
     end
-    if (started && !$isunknown(horz_written_expect)) begin
+    if (copied && !$isunknown(horz_written_expect)) begin
       checked = 1;
       if (horz_written !== horz_written_expect)
         complain("horz_written", $sformatf("%h, an ungated register holds %h", horz_written, horz_written_expect));
@@ -126,8 +140,8 @@ module cm_table_gate_check #(
   final begin
     string counts;
 
-    counts = $sformatf("%0d cycles, %0d compared, %0d loads, %0d gated pulses, %0d hold cycles", cycles, compared,
-                       loads, pulses, hold_cycles);
+    counts = $sformatf("%0d cycles, %0d compared, %0d loads, %0d gated pulses, %0d hold cycles, %0d shift cycles",
+                       cycles, compared, loads, pulses, hold_cycles, shift_cycles);
     $display("gate check %s: %s, %0d comp reset cycles (%0d loaded), 0 fabric reset cycles (0 loaded), %0d errors",
              GATE, counts, reset_cycles, reset_loaded, errors);
   end
@@ -138,6 +152,7 @@ endmodule
 module cm_slot_gate_check (
   input logic        clk,
   input logic        gated_clk,
+  input logic        scan_en,
   input logic        comp_rst_c,
   input logic        fab_rst_c,
   input logic        tc_last,
@@ -178,15 +193,18 @@ module cm_slot_gate_check (
   logic [6:0]  tag_ty_expect [16];
   logic [7:0]  retire_expect [16];
   logic        hold_last;
+  logic        shift_last;
   logic        clear_last;
   logic        comp_last;
   int unsigned pulses = 0;
   int unsigned pulses_seen = 0;
   bit          started = 1'b0;
+  bit          copied = 1'b0;
   longint      cycles = 0;
   longint      compared = 0;
   longint      loads = 0;
   longint      hold_cycles = 0;
+  longint      shift_cycles = 0;
   longint      comp_cycles = 0;
   longint      comp_loaded = 0;
   longint      fabric_cycles = 0;
@@ -201,7 +219,7 @@ module cm_slot_gate_check (
 
   // Compare one register with its ungated copy, skipped while the copy is unknown
   function automatic bit compare(string register, logic [15:0] actual, logic [15:0] expected);
-    if (!started || $isunknown(expected))
+    if (!copied || $isunknown(expected))
       return 0;
     if (actual !== expected)
       complain(register, $sformatf("%h, an ungated register holds %h", actual, expected));
@@ -226,15 +244,23 @@ module cm_slot_gate_check (
     if (started && hold_last === 1'b1) begin
       hold_cycles++;
       if (pulsed)
-        complain("enable", {"the gated clock pulsed after a cycle with no reset, last pixel at TC, retired or owed",
-                            " slot, fill done or fill abort"});
+        complain("enable", {"the gated clock pulsed after a cycle with no shift, no reset, last pixel at TC,",
+                            " retired or owed slot, fill done or fill abort"});
     end
-    hold_last = ~(clear | tc_last | (|retired_q) | fill_done | fill_abort | (|pending_q));
+    hold_last = ~(scan_en | clear | tc_last | (|retired_q) | fill_done | fill_abort | (|pending_q));
     if (retire === 1'b1 && tc_last !== 1'b1)
       complain("tc_last", "low while retire is high");
 
+    // SHIFT
+    copied = started && shift_last === 1'b0;
+    if ($isunknown(scan_en))
+      complain("scan_en", "unknown");
+    if (scan_en === 1'b1)
+      shift_cycles++;
+    shift_last = scan_en;
+
     // RESET
-    if (started && clear_last === 1'b1) begin
+    if (copied && clear_last === 1'b1) begin
       if (valid_q !== '0)
         complain("valid_q", $sformatf("%h one cycle after a reset, expected 0", valid_q));
       if (pending_q !== '0)
@@ -242,7 +268,7 @@ module cm_slot_gate_check (
       if (retired_q !== '0)
         complain("retired_q", $sformatf("%h one cycle after a reset, expected 0", retired_q));
     end
-    if (started && comp_last === 1'b1) begin
+    if (copied && comp_last === 1'b1) begin
       if (oldest_q !== 8'd0)
         complain("oldest_q", $sformatf("%0d one cycle after comp_rst_c, expected 0", oldest_q));
       if (finished_q !== 8'd255)
@@ -305,8 +331,8 @@ module cm_slot_gate_check (
   final begin
     string counts;
 
-    counts = $sformatf("%0d cycles, %0d compared, %0d loads, %0d gated pulses, %0d hold cycles", cycles, compared,
-                       loads, pulses, hold_cycles);
+    counts = $sformatf("%0d cycles, %0d compared, %0d loads, %0d gated pulses, %0d hold cycles, %0d shift cycles",
+                       cycles, compared, loads, pulses, hold_cycles, shift_cycles);
     $display("gate check %s: %s, %0d comp reset cycles (%0d loaded), %0d fabric reset cycles (%0d loaded), %0d errors",
              GATE, counts, comp_cycles, comp_loaded, fabric_cycles, fabric_loaded, errors);
   end
@@ -332,6 +358,7 @@ endmodule
 module cm_config_gate_check (
   input logic        clk,
   input logic        gated_clk,
+  input logic        scan_en,
   input logic        rst,
   input logic        cd_valid_q,
   input logic        cd_walk_write_q,
@@ -377,14 +404,17 @@ module cm_config_gate_check (
   logic        write [REGISTERS];
   logic [39:0] expect_value [REGISTERS];
   logic        hold_last;
+  logic        shift_last;
   logic        reset_last;
   int unsigned pulses = 0;
   int unsigned pulses_seen = 0;
   bit          started = 1'b0;
+  bit          copied = 1'b0;
   longint      cycles = 0;
   longint      compared = 0;
   longint      loads = 0;
   longint      hold_cycles = 0;
+  longint      shift_cycles = 0;
   longint      reset_cycles = 0;
   longint      reset_loaded = 0;
   longint      errors = 0;
@@ -430,16 +460,24 @@ module cm_config_gate_check (
     if (started && hold_last === 1'b1) begin
       hold_cycles++;
       if (pulsed)
-        complain("enable", "the gated clock pulsed after a cycle outside reset without a write in CD");
+        complain("enable", "the gated clock pulsed after a cycle outside shift and reset without a write in CD");
     end
-    hold_last = ~rst & ~(cd_valid_q & (cd_walk_write_q | cd_pic_write_q | cd_coef_q));
+    hold_last = ~scan_en & ~rst & ~(cd_valid_q & (cd_walk_write_q | cd_pic_write_q | cd_coef_q));
+
+    // SHIFT
+    copied = started && shift_last === 1'b0;
+    if ($isunknown(scan_en))
+      complain("scan_en", "unknown");
+    if (scan_en === 1'b1)
+      shift_cycles++;
+    shift_last = scan_en;
 
     // RESET
     loaded = 0;
-    if (started && reset_last === 1'b1)
+    if (copied && reset_last === 1'b1)
       reset_cycles++;
     for (int index = 0; index < RESETS; index++) begin
-      if (started && reset_last === 1'b1 && actual[index] !== RESET_VALUE[index])
+      if (copied && reset_last === 1'b1 && actual[index] !== RESET_VALUE[index])
         complain(NAMES[index], $sformatf("%h one cycle after rst, expected %h", actual[index], RESET_VALUE[index]));
       if (actual[index] != RESET_VALUE[index])
         loaded = 1;
@@ -451,7 +489,7 @@ module cm_config_gate_check (
     // UNGATED COPY
     checked = 0;
     for (int index = 0; index < REGISTERS; index++) begin
-      if (started && !$isunknown(expect_value[index])) begin
+      if (copied && !$isunknown(expect_value[index])) begin
         checked = 1;
         if (actual[index] !== expect_value[index])
           complain(NAMES[index], $sformatf("%h, an ungated register holds %h", actual[index], expect_value[index]));
@@ -480,8 +518,8 @@ module cm_config_gate_check (
   final begin
     string counts;
 
-    counts = $sformatf("%0d cycles, %0d compared, %0d loads, %0d gated pulses, %0d hold cycles", cycles, compared,
-                       loads, pulses, hold_cycles);
+    counts = $sformatf("%0d cycles, %0d compared, %0d loads, %0d gated pulses, %0d hold cycles, %0d shift cycles",
+                       cycles, compared, loads, pulses, hold_cycles, shift_cycles);
     $display("gate check %s: %s, %0d comp reset cycles (%0d loaded), 0 fabric reset cycles (0 loaded), %0d errors",
              GATE, counts, reset_cycles, reset_loaded, errors);
   end
@@ -495,6 +533,7 @@ module cm_ring_gate_check #(
 ) (
   input logic                    clk,
   input logic                    gated_clk,
+  input logic                    scan_en,
   input logic                    rst,
   input logic                    h2_valid,
   input logic [POINTER_BITS-1:0] write_pointer,
@@ -507,13 +546,16 @@ module cm_ring_gate_check #(
 
   logic [15:0] ring_expect [ENTRIES];
   logic        hold_last;
+  logic        shift_last;
   int unsigned pulses = 0;
   int unsigned pulses_seen = 0;
   bit          started = 1'b0;
+  bit          copied = 1'b0;
   longint      cycles = 0;
   longint      compared = 0;
   longint      loads = 0;
   longint      hold_cycles = 0;
+  longint      shift_cycles = 0;
   longint      errors = 0;
 
   function automatic void complain(string register, string text);
@@ -537,14 +579,22 @@ module cm_ring_gate_check #(
     if (started && hold_last === 1'b1) begin
       hold_cycles++;
       if (pulsed)
-        complain("enable", "the gated clock pulsed after a cycle with h2_valid low");
+        complain("enable", "the gated clock pulsed after a cycle with scan_en and h2_valid low");
     end
-    hold_last = ~h2_valid;
+    hold_last = ~scan_en & ~h2_valid;
+
+    // SHIFT
+    copied = started && shift_last === 1'b0;
+    if ($isunknown(scan_en))
+      complain("scan_en", "unknown");
+    if (scan_en === 1'b1)
+      shift_cycles++;
+    shift_last = scan_en;
 
     // UNGATED COPY
     checked = 0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (started && !$isunknown(ring_expect[entry])) begin
+      if (copied && !$isunknown(ring_expect[entry])) begin
         checked = 1;
         if (ring[entry] !== ring_expect[entry])
           complain($sformatf("ring[%0d]", entry),
@@ -569,8 +619,8 @@ module cm_ring_gate_check #(
   final begin
     string counts;
 
-    counts = $sformatf("%0d cycles, %0d compared, %0d loads, %0d gated pulses, %0d hold cycles", cycles, compared,
-                       loads, pulses, hold_cycles);
+    counts = $sformatf("%0d cycles, %0d compared, %0d loads, %0d gated pulses, %0d hold cycles, %0d shift cycles",
+                       cycles, compared, loads, pulses, hold_cycles, shift_cycles);
     $display("gate check %s: %s, 0 comp reset cycles (0 loaded), 0 fabric reset cycles (0 loaded), %0d errors",
              GATE, counts, errors);
   end
@@ -581,6 +631,7 @@ endmodule
 module cm_word_gate_check (
   input logic         clk,
   input logic         gated_clk,
+  input logic         scan_en,
   input logic         in_valid_q,
   input logic         push,
   input logic [3:0]   write_pointer_q,
@@ -594,13 +645,16 @@ module cm_word_gate_check (
 
   logic [128:0] fifo_expect [8];
   logic         hold_last;
+  logic         shift_last;
   int unsigned  pulses = 0;
   int unsigned  pulses_seen = 0;
   bit           started = 1'b0;
+  bit           copied = 1'b0;
   longint       cycles = 0;
   longint       compared = 0;
   longint       loads = 0;
   longint       hold_cycles = 0;
+  longint       shift_cycles = 0;
   longint       errors = 0;
 
   function automatic void complain(string register, string text);
@@ -624,14 +678,22 @@ module cm_word_gate_check (
     if (started && hold_last === 1'b1) begin
       hold_cycles++;
       if (pulsed)
-        complain("enable", "the gated clock pulsed after a cycle with in_valid_q low");
+        complain("enable", "the gated clock pulsed after a cycle with scan_en and in_valid_q low");
     end
-    hold_last = ~in_valid_q;
+    hold_last = ~scan_en & ~in_valid_q;
+
+    // SHIFT
+    copied = started && shift_last === 1'b0;
+    if ($isunknown(scan_en))
+      complain("scan_en", "unknown");
+    if (scan_en === 1'b1)
+      shift_cycles++;
+    shift_last = scan_en;
 
     // UNGATED COPY
     checked = 0;
     for (int word = 0; word < 8; word++) begin
-      if (started && !$isunknown(fifo_expect[word])) begin
+      if (copied && !$isunknown(fifo_expect[word])) begin
         checked = 1;
         if (fifo_q[word] !== fifo_expect[word])
           complain($sformatf("fifo_q[%0d]", word),
@@ -656,8 +718,8 @@ module cm_word_gate_check (
   final begin
     string counts;
 
-    counts = $sformatf("%0d cycles, %0d compared, %0d loads, %0d gated pulses, %0d hold cycles", cycles, compared,
-                       loads, pulses, hold_cycles);
+    counts = $sformatf("%0d cycles, %0d compared, %0d loads, %0d gated pulses, %0d hold cycles, %0d shift cycles",
+                       cycles, compared, loads, pulses, hold_cycles, shift_cycles);
     $display("gate check %s: %s, 0 comp reset cycles (0 loaded), 0 fabric reset cycles (0 loaded), %0d errors",
              GATE, counts, errors);
   end
@@ -670,6 +732,7 @@ bind cm_coeff cm_table_gate_check #(
 ) u_table_gate_check (
   .clk          (clk),
   .gated_clk    (table_clk),
+  .scan_en      (scan_en),
   .rst          (rst),
   .coef_write   (coef_write),
   .coef_axis    (coef_axis),
@@ -684,6 +747,7 @@ bind cm_coeff cm_table_gate_check #(
 bind cm_tiledir cm_slot_gate_check u_slot_gate_check (
   .clk              (clk),
   .gated_clk        (slot_clk),
+  .scan_en          (scan_en),
   .comp_rst_c       (comp_rst_c),
   .fab_rst_c        (fab_rst_c),
   .tc_last          (tc_last),
@@ -721,6 +785,7 @@ bind cm_banksched cm_tc_last_check u_tc_last_check (
 bind cm_cmd cm_config_gate_check u_config_gate_check (
   .clk            (clk),
   .gated_clk      (config_clk),
+  .scan_en        (scan_en),
   .rst            (rst),
   .cd_valid_q     (cd_valid_q),
   .cd_walk_write_q (cd_walk_write_q),
@@ -756,6 +821,7 @@ bind cm_outq cm_ring_gate_check #(
 ) u_ring_gate_check (
   .clk           (clk),
   .gated_clk     (ring_clk),
+  .scan_en       (scan_en),
   .rst           (rst),
   .h2_valid      (h2_valid),
   .write_pointer (write_pointer),
@@ -766,6 +832,7 @@ bind cm_outq cm_ring_gate_check #(
 bind cm_fill cm_word_gate_check u_word_gate_check (
   .clk             (fclk_int),
   .gated_clk       (word_clk),
+  .scan_en         (scan_en),
   .in_valid_q      (in_valid_q),
   .push            (push),
   .write_pointer_q (write_pointer_q),

@@ -7,7 +7,9 @@ jobs=${GATE_JOBS:-6}
 limit=${GATE_TIMEOUT:-300}
 case_dir=${GATE_CASE_DIR:-tests/cases}
 gates="u_coeff.u_table_gate u_tiledir.u_slot_gate u_cmd.u_config_gate u_outq.u_ring_gate u_fill.u_word_gate"
-runs="workload latency quarter idle comp_reset fab_reset edges peak wrap config random:1 random:2"
+runs="workload latency quarter idle comp_reset fab_reset edges peak wrap config random:1 random:2 scan_shift:1 scan_shift:2"
+# scan_shift runs in the directed bench: a shift in test mode, both resets, then a checked render.
+shift_top=long_idle_tb
 
 # Exit 2 for checks that could not be made
 cannot_run() {
@@ -16,12 +18,12 @@ cannot_run() {
 }
 
 [ -n "$out" ] || cannot_run "usage: gate_checks.sh OUT_DIR (CASES=1 for the bad cases)"
-for name in SIM_RUN SIM_LIST SIM_TOP SIM_MODELS BENCH_TOP RTL_FILES BENCH_FILES PERIOD_NS; do
+for name in SIM_RUN SIM_LIST SIM_TOP SIM_MODELS BENCH_TOP RTL_FILES BENCH_FILES SHIFT_BENCH PERIOD_NS; do
   [ -n "${!name:-}" ] || cannot_run "$name not set"
 done
 [[ $jobs =~ ^[0-9]+$ ]] && [ "$jobs" -ge 1 ] && [ "$jobs" -le 6 ] || cannot_run "GATE_JOBS must be 1 to 6"
 [[ $limit =~ ^[0-9]+$ ]] || cannot_run "GATE_TIMEOUT is not a count: $limit"
-for file in $SIM_MODELS $RTL_FILES $BENCH_FILES; do
+for file in $SIM_MODELS $RTL_FILES $BENCH_FILES $SHIFT_BENCH; do
   [ -f "$file" ] || cannot_run "no file $file"
 done
 mkdir -p "$out" || cannot_run "cannot make $out"
@@ -30,7 +32,8 @@ exec 9> "$out/lock"
 flock -n 9 || cannot_run "another run of the gate checks is using $out"
 
 # RUN LIST
-# Each job is a folder, a file list and a run; a run is a test name with an optional seed after a colon.
+# Each job is a folder, a file list and a run; a run is a test name with an optional seed after a colon. The
+# folder's shift.f adds the directed bench to its files.f.
 job_list=$out/jobs.txt
 : > "$job_list"
 
@@ -39,6 +42,7 @@ add_runs() {
   shift 2
   mkdir -p "$folder"
   printf '%s\n' $files > "$folder/files.f"
+  printf '%s\n' $files "$SHIFT_BENCH" > "$folder/shift.f"
   for run in "$@"; do
     echo "$folder $run" >> "$job_list"
   done
@@ -94,19 +98,20 @@ fi
 # RUNS
 # Old logs are removed so that a run that leaves none counts as not run.
 run_one() {
-  local folder=$1 run=$2 test seed= log start status
+  local folder=$1 run=$2 test seed= log start status list=files.f top=$BENCH_TOP
   test=${run%%:*}
   [[ $run == *:* ]] && seed=${run#*:}
+  [ "$test" = scan_shift ] && list=shift.f top=$shift_top
   log=$folder/${run/:/.}.log
   rm -f "$log" "$log.status"
   start=${EPOCHREALTIME/./}
-  timeout -k 30 "$limit" $SIM_RUN $SIM_LIST "$folder/files.f" $SIM_TOP "$BENCH_TOP" +test="$test" \
+  timeout -k 30 "$limit" $SIM_RUN $SIM_LIST "$folder/$list" $SIM_TOP "$top" +test="$test" \
     ${seed:++seed=$seed} +period_ns="$PERIOD_NS" > "$log" 2>&1 < /dev/null
   status=$?
   echo "$status $(((${EPOCHREALTIME/./} - start) / 1000))" > "$log.status"
 }
 export -f run_one
-export limit SIM_RUN SIM_LIST SIM_TOP BENCH_TOP PERIOD_NS
+export limit SIM_RUN SIM_LIST SIM_TOP BENCH_TOP PERIOD_NS shift_top
 
 total=$(wc -l < "$job_list")
 echo "gate_checks: $total runs, $jobs at a time, in $out"
@@ -120,7 +125,7 @@ seconds=$(((${EPOCHREALTIME/./} - started) / 1000000))
 # A case passes when each of its runs printed the failure it expects, given as an extended regular expression.
 failures=()
 unable=()
-[ "$cases" = 1 ] || echo "run         result    time  loads/compared/hold cycles of the" \
+[ "$cases" = 1 ] || echo "run          result    time  loads/compared/hold cycles of the" \
   "table, slot, config, ring and word gates"
 while read -r folder run; do
   log=$folder/${run/:/.}.log
@@ -143,11 +148,11 @@ while read -r folder run; do
     expect=$(< "$folder/expect")
     message=$(grep -m 1 -E "gate check FAIL $expect" "$log")
     if [ -n "$message" ]; then
-      printf '%-26s %-11s fails as expected: %s\n' "$(basename "$folder")" "$run" "${message#*gate check FAIL }"
+      printf '%-26s %-12s fails as expected: %s\n' "$(basename "$folder")" "$run" "${message#*gate check FAIL }"
     else
       first=$(grep -m 1 -e 'gate check FAIL' -e 'BENCH FAIL' "$log")
       failures+=("$label: no \"gate check FAIL $expect\" (${first:-passed})")
-      printf '%-26s %-11s MISSED: %s\n' "$(basename "$folder")" "$run" "${first:-passed}"
+      printf '%-26s %-12s MISSED: %s\n' "$(basename "$folder")" "$run" "${first:-passed}"
     fi
     continue
   fi
@@ -172,24 +177,30 @@ while read -r folder run; do
     if [ -z "$summary" ]; then
       if [ -n "$problem" ]; then
         failures+=("$label: $problem")
-        printf '%-11s FAIL   %6s s  %s\n' "$run" "$((took / 1000))" "$problem"
+        printf '%-12s FAIL   %6s s  %s\n' "$run" "$((took / 1000))" "$problem"
       else
         unable+=("$label: no summary line of $gate")
       fi
       continue 2
     fi
-    read -r compared loads hold errors < <(echo "$summary" | awk '{
+    read -r compared loads hold shifts errors < <(echo "$summary" | awk '{
+      shifts = "none"
       for (i = 1; i <= NF; i++) {
         if ($(i + 1) ~ /^compared/) compared = $i
         if ($(i + 1) ~ /^loads/) loads = $i
         if ($(i + 1) == "hold") hold = $i
+        if ($(i + 1) == "shift") shifts = $i
         if ($(i + 1) ~ /^errors/) errors = $i
       }
-      print compared + 0, loads + 0, hold + 0, errors + 0 }')
+      print compared + 0, loads + 0, hold + 0, shifts, errors + 0 }')
     if [ "$errors" -gt 0 ] && [ -z "$problem" ]; then
       problem="$gate: $errors errors"
     elif { [ "$loads" -gt 0 ] && [ "$compared" -eq 0 ]; } || [ "$hold" -eq 0 ]; then
       [ -n "$problem" ] || problem="$gate: not checked ($loads loads, $compared cycles compared, $hold hold cycles)"
+    elif ! [[ $shifts =~ ^[0-9]+$ ]]; then
+      [ -n "$problem" ] || problem="$gate: no count of shift cycles in its summary"
+    elif [[ $run == scan_shift* ]] && [ "$shifts" -eq 0 ]; then
+      [ -n "$problem" ] || problem="$gate: no shift cycle seen"
     fi
     counts="$counts $loads/$compared/$hold"
   done
@@ -210,9 +221,9 @@ while read -r folder run; do
 
   if [ -n "$problem" ]; then
     failures+=("$label: $problem")
-    printf '%-11s FAIL   %6s s  %s\n' "$run" "$((took / 1000))" "$problem"
+    printf '%-12s FAIL   %6s s  %s\n' "$run" "$((took / 1000))" "$problem"
   else
-    printf '%-11s pass   %6s s %s\n' "$run" "$((took / 1000))" "$counts"
+    printf '%-12s pass   %6s s %s\n' "$run" "$((took / 1000))" "$counts"
   fi
 done < "$job_list"
 

@@ -1,4 +1,5 @@
-// Directed testbench: a long quiet stretch after reset, then one small render.
+// Directed testbench: a long quiet stretch after reset, then one small render. With +test=scan_shift the quiet
+// stretch ends once the restart credits are in, and a scan shift in test mode and both resets come before the render.
 module long_idle_tb;
 
   timeunit 1ns;
@@ -7,6 +8,9 @@ module long_idle_tb;
   import cm_ref_pkg::*;
 
   localparam int IDLE_CYCLES = 4000;               // clk cycles after the reset release with no command and no fill
+  localparam int SHIFT_CYCLES = 64;                // clk cycles with scan_en high in test mode
+  localparam int CAPTURE_CYCLES = 4;               // clk cycles in test mode after scan_en falls
+  localparam real SHIFT_HALF = 5.0;                // half the shift mode's 100 MHz period
   localparam int PICTURE_WIDTH = 96;
   localparam int PICTURE_HEIGHT = 64;
   localparam int BLOCK_WIDTH = 16;
@@ -67,21 +71,26 @@ module long_idle_tb;
   longint cycle = 0;
 
   function automatic void fail(string message);
-    $display("BENCH FAIL long_idle, cycle %0d: %s", cycle, message);
+    $display("BENCH FAIL directed bench, cycle %0d: %s", cycle, message);
     errors++;
   endfunction
 
   // CLOCKS
+  // A clock that is stopped finishes its high phase and stays low.
   real clk_half = 0.4444;
+  real func_half = 0.4444;
+  bit  clk_on = 1'b1;
+  bit  fclk_on = 1'b1;
 
   initial begin
     string text;
     if ($value$plusargs("period_ns=%s", text))
-      clk_half = text.atoreal() / 2.0;
+      func_half = text.atoreal() / 2.0;
+    clk_half = func_half;
   end
 
-  always #(clk_half) clk = ~clk;
-  always #(FCLK_HALF) fclk = ~fclk;
+  always #(clk_half) if (clk_on || clk) clk = ~clk;
+  always #(FCLK_HALF) if (fclk_on || fclk) fclk = ~fclk;
   always @(posedge clk) cycle <= cycle + 1;
 
   always @(posedge clk)
@@ -206,8 +215,10 @@ module long_idle_tb;
   int          words = 0;
   bit          started = 1'b0;
 
+  bit          in_test = 1'b0;                    // from the clocks' stop before test mode to the next reset release
+
   always @(posedge clk) begin
-    if (out_valid === 1'b1 && out_ready) begin
+    if (out_valid === 1'b1 && out_ready && !in_test) begin
       if (!started)
         fail($sformatf("output word %h before the first command", out_data));
       else if (expect_word.size() == 0)
@@ -220,13 +231,88 @@ module long_idle_tb;
     end
   end
 
+  // SCAN SHIFT
+  // The RTL has no scan chains (the layout stitches them), so after each shift edge the bench loads one register
+  // under each of the five clock gates ahead of the leaf gates with new data, as a chain would.
+  logic [39:0]  chain_table;
+  logic [7:0]   chain_slot;
+  logic [31:0]  chain_config;
+  logic [15:0]  chain_ring;
+  logic [128:0] chain_word;
+
+  task automatic load_chains();
+    chain_table = 40'({random32(), random32()});
+    chain_slot = 8'(random32());
+    chain_config = random32();
+    chain_ring = 16'(random32());
+    chain_word = 129'({random32(), random32(), random32(), random32(), random32()});
+    force dut.u_coeff.vert_table[5] = chain_table;
+    force dut.u_tiledir.next_q = chain_slot;
+    force dut.u_cmd.origin_x_q = chain_config;
+    force dut.u_outq.ring[0] = chain_ring;
+    force dut.u_fill.fifo_q[0] = chain_word;
+    #(DRIVE_DELAY);
+    release dut.u_coeff.vert_table[5];
+    release dut.u_tiledir.next_q;
+    release dut.u_cmd.origin_x_q;
+    release dut.u_outq.ring[0];
+    release dut.u_fill.fifo_q[0];
+  endtask
+
+  // Both clocks stop low and test_mode rises; clk runs at the shift rate with scan_en high from its first edge and
+  // new scan_in data every cycle, then with scan_en low. Both clocks stop low again, test_mode falls, and both
+  // resets fall together, as the interface note asks before functional use; they are released by the program.
+  task automatic scan_shift();
+    in_test = 1'b1;
+    @(negedge clk);
+    clk_on = 1'b0;
+    fclk_on = 1'b0;
+    #(4 * FCLK_HALF);
+    test_mode = 1'b1;
+    #(DRIVE_DELAY);
+    scan_en = 1'b1;
+    scan_in = 16'(random32());
+    clk_half = SHIFT_HALF;
+    clk_on = 1'b1;
+    repeat (SHIFT_CYCLES) begin
+      @(posedge clk);
+      #(DRIVE_DELAY);
+      scan_in = 16'(random32());
+      load_chains();
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    repeat (CAPTURE_CYCLES) @(posedge clk);
+    @(negedge clk);
+    clk_on = 1'b0;
+    #(DRIVE_DELAY);
+    test_mode = 1'b0;
+    #(DRIVE_DELAY);
+    rst_n = 1'b0;
+    frst_n = 1'b0;
+    clk_half = func_half;
+    clk_on = 1'b1;
+    fclk_on = 1'b1;
+  endtask
+
   // PROGRAM
   initial begin
-    longint release_cycle;
-    longint start_cycle;
-    int     tiles;
+    longint      release_cycle;
+    longint      start_cycle;
+    int          tiles;
+    string       test = "long_idle";
+    int unsigned seed = 1;
 
-    $display("test long_idle, %0d idle cycles", IDLE_CYCLES);
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    if (test == "scan_shift")
+      $display("test scan_shift, seed %0d, %0d shift cycles", seed, SHIFT_CYCLES);
+    else if (test == "long_idle")
+      $display("test long_idle, %0d idle cycles", IDLE_CYCLES);
+    else begin
+      $display("BENCH FAIL no test %s in this bench", test);
+      $finish;
+    end
     seed_random(1);
     make_pictures(PICTURE_WIDTH, PICTURE_HEIGHT, 1'b0, 1'b0);
     reset_registers();
@@ -271,11 +357,44 @@ module long_idle_tb;
       $finish;
     end
     release_cycle = cycle;
-    repeat (IDLE_CYCLES) @(posedge clk);
+    if (test == "scan_shift") begin
+      while (credits < TILE_SLOTS && cycle < release_cycle + 1000)
+        @(posedge clk);
+      repeat (10) @(posedge clk);
+    end else
+      repeat (IDLE_CYCLES) @(posedge clk);
     #(DRIVE_DELAY);
     if (restarts != 1 || credits != TILE_SLOTS)
       fail($sformatf("%0d restarts and %0d credits during the idle stretch, expected 1 and %0d",
                      restarts, credits, TILE_SLOTS));
+
+    // SHIFT AND SECOND RESET
+    if (test == "scan_shift") begin
+      seed_random(seed);
+      scan_shift();
+      repeat (30) @(posedge clk);
+      restarts = 0;
+      credits = 0;
+      off_grid();
+      rst_n = 1'b1;
+      frst_n = 1'b1;
+      in_test = 1'b0;
+      release_cycle = cycle;
+      while (cmd_ready !== 1'b1 && cycle < release_cycle + 100)
+        @(posedge clk);
+      if (cmd_ready !== 1'b1) begin
+        fail("cmd_ready did not rise within 100 cycles of the release after the shift");
+        $finish;
+      end
+      release_cycle = cycle;
+      while (credits < TILE_SLOTS && cycle < release_cycle + 1000)
+        @(posedge clk);
+      repeat (10) @(posedge clk);
+      #(DRIVE_DELAY);
+      if (restarts != 1 || credits != TILE_SLOTS)
+        fail($sformatf("%0d restarts and %0d credits after the release that followed the shift, expected 1 and %0d",
+                       restarts, credits, TILE_SLOTS));
+    end
     start_cycle = cycle;
     started = 1'b1;
 
@@ -297,7 +416,7 @@ module long_idle_tb;
     if (errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL long_idle: %0d errors", errors);
+      $display("BENCH FAIL %s: %0d errors", test, errors);
     $finish;
   end
 
