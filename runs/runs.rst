@@ -283,6 +283,16 @@ Utilization is over the L-shaped core.
      - 0 router; no marker judged
      - every routed DEF unchanged, the metal one equal to r23's
      - `r25_release_1_6.rst <r25_release_1_6.rst>`_
+   * - r26
+     - c853907
+     - gate checks and directed bench only: ``scan_shift`` case, checks count ``scan_en``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no layout run
+     - `r26_gate_checks_shift.rst <r26_gate_checks_shift.rst>`_
 
 ``signoff.csv`` holds the figures that the sign-off command recorded on the
 last whole run (``make signoff SIGNOFF_FLAGS=--record``).
