@@ -77,6 +77,13 @@ before, with 0 shift cycles. The fourteen earlier bad cases still fail on
 their messages, among them ``gate_table_test_enable``, a gate held open
 through its test enable while ``scan_en`` is low.
 
+The two new refusals were each seen once on a bad input, with the
+directed bench edited by hand outside the repository: with ``scan_en``
+never raised, both ``scan_shift`` runs failed with ``u_coeff.u_table_gate:
+no shift cycle seen``; with ``scan_en`` driven unknown in shift, both
+failed with ``gate check FAIL u_cmd.u_config_gate scan_en: unknown``. The
+missing shift count was seen above, on the old checks.
+
 Not run
 -------
 
