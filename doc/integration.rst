@@ -69,7 +69,9 @@ Clocks and resets
   (800 MHz) are asynchronous. The only paths between them are the Gray
   pointers and words of the two FIFOs, the reset synchronizers and the
   resets returned from the other clock, each bounded to one compute period
-  (888 ps, and 800 ps in the grade).
+  (888 ps, and 800 ps in the grade). ``clk`` may run at any rate up to its
+  rated one, also below ``fclk``. A reset then lasts sixteen cycles of the
+  slower clock.
 - Both resets are asserted asynchronously, held at least sixteen cycles
   of the slower clock (20 ns), and released synchronously inside the
   block. Either one may be asserted alone (see the interface note for what

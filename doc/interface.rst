@@ -132,7 +132,9 @@ are both low. With ``test_mode`` high and ``scan_en`` low the block takes
 commands and delivers one word for every pixel as in the functional mode,
 but no bank is enabled, so no tile is read or written. The samples and
 blend factors of those words are undefined, and they do not depend on the
-tiles that the pixels address. No credit leaves unless a tile retires.
+tiles that the pixels address. A render still waits for its tiles, and
+fills and credits follow the functional rules on ``clk``, restart credits
+included.
 After ``test_mode`` falls, both resets must be low together, as after
 power-up, before the block is used again.
 
@@ -160,10 +162,10 @@ opcode are accepted and ignored.
      - ``[4:0]`` block width minus 1, ``[12:8]`` block height minus 1, all other bits 0
    * - 2
      - register write
-     - ``[55:48]`` register address, ``[31:0]`` data
+     - ``[55:48]`` register address, ``[31:0]`` data, other bits ignored
    * - 3
      - coefficient write
-     - ``[56]`` axis (0 vertical, 1 horizontal), ``[52:48]`` phase, ``[10t+9:10t]`` coefficient of tap t, t = 0 to 3
+     - ``[56]`` axis (0 vertical, 1 horizontal), ``[52:48]`` phase, ``[10t+9:10t]`` coefficient of tap t, t = 0 to 3, other bits ignored
 
 Registers (all reset to 0 by ``rst_n``, but ``CLIP``):
 
@@ -251,7 +253,8 @@ Commands take effect in their order on the stream.
   pixel in flight. A ``CLIP`` write thus limits every pixel of the renders
   behind it and none of the renders ahead of it.
 - A render starts as soon as the previous render has issued its last pixel
-  and the configuration ahead of it has taken effect.
+  and the configuration ahead of it has taken effect. Each write then takes
+  one cycle.
 
 Render blocks
 -------------
@@ -308,6 +311,7 @@ parity differs from P, and ``g = s1 >> 1``. The motion lines are
 ``clampf(g)`` and ``clampf(g + 1)``.
 
     SAD = sum over both motion lines f and every column c_t of ``|M[f][c_t] - Q[f][c_t]|``
+    (a line counts twice where both motion lines clamp to it)
 
     k = min(16, max(0, SAD - threshold) >> shift)
 
@@ -380,8 +384,9 @@ Latency
 
 With the tiles of a render already loaded, no fill in progress and
 ``out_ready`` high, the first pixel's word is presented on ``out_valid`` 17
-cycles after the command is accepted: counting rising edges of ``clk`` after
-the accepting edge, the 17th is the first at which ``out_valid`` is sampled
+cycles, or 18 when the first pixel's columns cross a bank word, after the
+command is accepted: counting rising edges of ``clk`` after the accepting
+edge, the 17th (or 18th) is the first at which ``out_valid`` is sampled
 high. The bound is 19 cycles. The peak rate is one word per cycle.
 
 Tile storage
@@ -430,8 +435,10 @@ tile, words ``2h`` in bits 63 to 0 and ``2h + 1`` in bits 127 to 64.
 The fabric sends a packet only for a slot that it holds a credit for, with
 the epoch of its newest restart credit, and fills tiles in the order of
 their first use. ``fill_tready`` rises only in a cycle that follows one with
-``fill_tvalid`` high, as AXI4-Stream allows, so a packet that starts after a
-pause waits one cycle for its header to be taken. A tile is usable from the cycle after its last word has
+``fill_tvalid`` high, as AXI4-Stream allows, except in the drain after a
+compute reset alone (see "Resets"), when it is high from the release,
+whatever ``fill_tvalid``, until the drain ends. So a packet that starts after
+a pause waits one cycle for its header to be taken. A tile is usable from the cycle after its last word has
 been written, and stays until it retires.
 
 Credits
@@ -455,8 +462,9 @@ After either reset the block returns sixteen credits, slots 0 to 15 in
 order, the first with the restart bit set (two close compute resets can cut
 the first sequence short, as "Resets" describes). The epoch bit toggles in the
 cycle in which the restart credit is sent, and every credit carries the
-epoch in force. A restart tells the fabric that
-every slot is free. The restart credit is sent straight from the fabric
+epoch in force. A restart voids every credit and tile that the fabric held,
+and the sixteen credits of the sequence return the slots one by one. The
+restart credit is sent straight from the fabric
 side and never waits in the credit FIFO, so a second reset cannot lose it.
 Two restarts are at least sixteen ``fclk`` cycles apart, and the fabric must
 present its packets with the new epoch within three cycles of a restart.

@@ -311,7 +311,8 @@ With 32 by 32 blocks at 30 degrees:
 
 This gives 1 / (1 + 0.125 + 0.031) = 0.87 pixels per cycle against the
 specification's 0.75. The workload run measures it (``FIGURE
-throughput_pct``).
+throughput_pct``). The 0.75 holds at every angle at unity scale in 32 by 32
+blocks.
 
 Tile bound
 ==========
@@ -587,9 +588,9 @@ from the testbench's idle, quarter and workload runs.
   to the gates plus leakage, so the trunk is kept small: up to 64 bits share
   one clock gate (243 gates), and the tree is built from BUFx4 and BUFx8
   with sink clusters of 32. Run r05 measured 9.6% and 38.6%.
-- ``fill_tready`` rises only after a cycle with ``fill_tvalid`` high, so the
-  129-bit fill beat register, whose enable stays on a flop, is not clocked
-  while the fabric is quiet.
+- ``fill_tready`` rises only after a cycle with ``fill_tvalid`` high, outside
+  the drain after a compute reset alone, so the 129-bit fill beat register,
+  whose enable stays on a flop, is not clocked while the fabric is quiet.
 - Synthesis maps with RVT and LVT cells. SLVT cells are used only where a
   timing report shows the need, and stay at or below 28% of cells.
 

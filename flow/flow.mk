@@ -33,7 +33,8 @@ $(eval $(call stage_inputs,pdn,$(call stage_odb,floorplan) $(FLOW_COMMON) $(FLOW
 $(call stage_odb,pdn): $(DESIGN_BUILD)/pdn/inputs.sha256
 	$(call run_stage,pdn)
 
-# Static drop of the grid with the banks' power alone; it stops the flow when the cells' share is gone.
+# Static drop of the grid before placement, with the banks' power and the cells' workload power spread over the rows
+# by their length; it stops the flow when the drop leaves less than its margin.
 $(eval $(call stage_inputs,ir,$(call stage_odb,pdn) $(FLOW_COMMON) $(FLOW_SCRIPTS)/ir_floorplan.tcl,))
 $(DESIGN_BUILD)/ir/ir.txt: $(DESIGN_BUILD)/ir/inputs.sha256
 	$(FLOW_ENV) $(PNR) $(FLOW_SCRIPTS)/ir_floorplan.tcl > $(DESIGN_BUILD)/ir/ir.log 2>&1 \
