@@ -81,7 +81,7 @@ Recovered layout (release 1.5):
 - Release 1.4's full-load goal is missed and listed in `signoff/pending`, at 14.20 mW (own check) and 14.79 mW (extracted) against 14.08 and 14.70 mW. The new gates save in the idle floor, which full load shares, but the pixel-driven part sits behind gates that are open in 84% of the workload's cycles and is unchanged. Release 1.5's ceilings (14.82 and 15.46 mW) and the 37% quarter share are met.
 - The prover gave no answer on the flow's last netlist against the RTL once the RTL holds clock gates of its own (900 s, also with the resets named and with gates read as enables). CI therefore proves the final netlist against the synthesized one (55 s), and the RTL-to-synthesis step rests on sign-off's `rtl` check, whose 62 of 28,455 compare points rest on random cycles.
 - The hold-buffer check judges need at the 8.3 ps margin plus the trim's 1 ps guard. At the bare margin, 25 of the 347 buffers keep their end between 8.3 and 9.3 ps without them by the check's estimate. The trim keeps them because taking one out routes its nets again, which cost an end 0.7 ps on trial t4, after which the repair padded 503 ends (run r21).
-- The gate checks bind into the design, which sign-off's bench may not do, so they run in the project's own bench runs (`make lp-gate-checks`) and not in sign-off's.
+- The gate checks bind into the design, which sign-off's bench may not do, so they run in the project's own bench runs (`make lp-gate-checks`) and not in sign-off's. They count `scan_en` as each gate's test enable, and two directed runs shift in test mode before a checked render (run r26, commit c853907). The RTL has no chains, so in those runs the bench loads one register under each gate after each shift edge, and they run with `HTAPS` = 4 only.
 - The configuration gate is open in 92% of the workload's cycles, since a register write waits in CD while the address generator is busy. The slot gate stays open while the last pixel of a render is held at TC or a credit is owed (review F9).
 - The reset term of three gate enables comes from the reset synchronizers, which assert asynchronously. No gate-level run with timing checks asserts the reset in every quarter of the cycle (review F7, argument only).
 - The bank scheduler's ungated flops (about 0.2 mW with their trunk) sit on the stall path and stay ungated. The pipeline keeps no gate above its leaf gates.
