@@ -70,12 +70,12 @@ Clocks and resets
   pointers and words of the two FIFOs, the reset synchronizers and the
   resets returned from the other clock, each bounded to one compute period
   (888 ps, and 800 ps in the grade). ``clk`` may run at any rate up to its
-  rated one, also below ``fclk``. A reset then lasts sixteen cycles of the
-  slower clock.
+  rated one, also below ``fclk``.
 - Both resets are asserted asynchronously, held at least sixteen cycles
-  of the slower clock (20 ns), and released synchronously inside the
-  block. Either one may be asserted alone (see the interface note for what
-  each does), and both must be low together once after power-up.
+  of the slower clock (20 ns at the rated clocks), and released
+  synchronously inside the block. Either one may be asserted alone (see
+  the interface note for what each does), and both must be low together
+  once after power-up.
   ``fill_tready`` and ``crd_valid`` fall two or three ``fclk`` edges after
   ``rst_n`` does, and a beat or credit passed in between counts.
 - ``cmd_ready`` and ``out_valid`` fall at once with ``rst_n``, and

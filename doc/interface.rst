@@ -555,9 +555,10 @@ After a reset, ``fill_tready`` stays low until one ``fclk`` cycle after the
 restart credit (the first of the sixteen, with bit 7 set), except while the
 block discards beats after a compute reset as above, and the next beat that
 is accepted is taken as a header. Each reset must be held low for at least
-sixteen cycles of the slower clock (20 ns), so that every pointer that a
-reset clears has crossed to the other clock before either side leaves the
-reset. Both resets must be low together once after power-up.
+sixteen cycles of the slower clock (20 ns at the rated clocks), so that
+every pointer that a reset clears has crossed to the other clock before
+either side leaves the reset. Both resets must be low together once after
+power-up.
 ``cmd_ready`` rises no earlier than the first ``clk`` cycle after ``rst_n``
 has been released inside the block. No port accepts a transfer while the
 logic of its own clock domain behind it is in reset.

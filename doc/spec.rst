@@ -109,9 +109,10 @@ warm tiles, no fill in progress and ``out_ready`` high.
      - 18 to 19
      - a register on the operand bus, or a split of the tag compare
 
-That is 17 cycles of the 19 allowed. The two reserve cycles are spent only
-after a timing report shows the need, and the output queue (20 entries)
-already covers the loop from AG to the output handshake with both spent.
+That is 17 cycles of the 19 allowed, or 18 when the first pixel's columns
+cross a bank word. The two reserve cycles are spent only after a timing
+report shows the need, and the output queue (20 entries) already covers
+the loop from AG to the output handshake with both spent.
 
 The stall is decided in TC from the tag compare and the window hits, and is
 registered. AG, AD1 and AD2 stop in the next cycle, and the one pixel that
@@ -384,8 +385,8 @@ Clocks, resets and test
   change inside a cycle. Each domain also synchronizes the other's copy of
   its own reset back. A FIFO's write pointer clears on that returned reset,
   when the reading side is in reset already, and the restart waits for it.
-  Every reset must be held for sixteen cycles of ``fclk``, so that each
-  cleared pointer has crossed before either side leaves the reset.
+  Every reset must be held for sixteen cycles of the slower clock, so that
+  each cleared pointer has crossed before either side leaves the reset.
 - Sixteen scan chains are stitched by clock domain and location after the
   first global placement and balanced within 5% (579 or 580 flops each in
   run r03). The fabric-domain flops fill chains 14 and 15 and the start of
