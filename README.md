@@ -119,7 +119,7 @@ The other layouts' views come from `make eco-outputs`, `make grade-outputs`, `ma
 
 ## Building and sign-off
 
-`make ci` is the test command. It runs four groups side by side after building the shared sources, each group's steps in order with pinned threads and a log each in `build/ci/`: release 1.0 (the testbench with coverage and mutants through sign-off, release 1.1's patched testbench with coverage, the flow through global placement with the floorplan check and its bad cases, equivalence of the flow's last netlist with the RTL, and the early constraint check), the grade (its bench at 800 ps with coverage, placement, floorplan check, equivalence and early check), the recovered layout (its bench with coverage and mutants, the gate checks and port comparison with their bad cases, placement, floorplan check, equivalence with its synthesized netlist and early check) and the metal configuration (its bench with coverage and mutants, the hand-made mutants of the new logic, and the port comparison against release 1.5's RTL with its bad case). It ran 26 steps in 10 min 57 s on a clean clone of commit 8a27344 on a new machine of the same kind, otherwise idle, in 27 min 40 s on a clean clone of commit 1c7f649 with the machine otherwise idle, in 18 min 32 s on a clean clone of commit d2fe438 beside the release run's builds (run r25), and in 20 min 57 s on a copy of commit 015e74b's working tree with other jobs loading the machine (run r23); the serial CI of commit 569c94f took 34 minutes idle.
+`make ci` is the test command. It runs four groups side by side after building the shared sources, each group's steps in order with pinned threads and a log each in `build/ci/`: release 1.0 (the testbench with coverage and mutants through sign-off, release 1.1's patched testbench with coverage, the flow through global placement with the floorplan check and its bad cases, equivalence of the flow's last netlist with the RTL, and the early constraint check), the grade (its bench at 800 ps with coverage, placement, floorplan check, equivalence and early check), the recovered layout (its bench with coverage and mutants, the gate checks and port comparison with their bad cases, placement, floorplan check, equivalence with its synthesized netlist and early check) and the metal configuration (its bench with coverage and mutants, the hand-made mutants of the new logic, and the port comparison against release 1.5's RTL with its bad case). It ran 26 steps in 10 min 29 s on a clean clone of commit 479ed17 with the machine otherwise idle, in 10 min 57 s on a clean clone of commit 8a27344 on a new machine of the same kind, otherwise idle, in 27 min 40 s on a clean clone of commit 1c7f649 with the machine otherwise idle, in 18 min 32 s on a clean clone of commit d2fe438 beside the release run's builds (run r25), and in 20 min 57 s on a copy of commit 015e74b's working tree with other jobs loading the machine (run r23); the serial CI of commit 569c94f took 34 minutes idle.
 
 `make` alone synthesizes release 1.0. `make signoff` builds every stage to the GDS and the hand-off views of release 1.0, the ECO of release 1.1, the grade, the recovered layout and its metal-only ECO, one after the other, and then runs the five sign-offs with each layout's own checks, three groups at once at three threads each, with the metal layout's equivalence step and its bad cases (1 h 50 min with five at once in run r25, which ran out of memory). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` runs the release bars, and `GRADE_SIGNOFF_FLAGS`, `LP_SIGNOFF_FLAGS` and `METAL_SIGNOFF_FLAGS` set flags apart. Each layout is signed off alone by `signoff run signoff/<configuration>.toml`.
 
